@@ -1,0 +1,209 @@
+Laugharne-HME specification
+===========================
+
+Laugharne-HME is the hash block-matching engine of one encoder core. It hashes every 8x8 position of a 64x64 luma CTU, sends the non-flat ones to the hash-table manager for insertion, looks up the aligned 8x8 blocks, keeps the candidates whose check matches, and promotes vectors that hold over whole 16x16, 32x32 and 64x64 blocks. It is one flat ASAP7 macro with a core clock of 1.125 GHz (889 ps) and eight SRAM macros. What can be seen at the ports and registers is given in the interface page (Laugharne-HME interface); this page says how the engine is built.
+
+Sizing
+------
+
+The engine has LANES = 4 hash lanes. A lane hashes one row, one position per cycle, so a CTU takes 64 steps for each group of four rows, 64 * 72 / 4 = 1,152 cycles. At 1.125 GHz that is 977,000 CTUs per second, about twice the 480,000 that an 8K60 stream needs (7680 x 4320 / 4096 x 60).
+
+Four lanes is the size that the memory map and the insert beat serve. Three lanes would need rows 1 to 3 of a group that the previous group has already overwritten in the row-hash buffer, and five or six would read 160 or 192 bits of old row hashes from 128 bits of read port and make more positions per step than a four-entry insert beat carries. So LANES is fixed at four, and the cell count of the first synthesis is recorded in the run table against the 50,000-cell estimate.
+
+Hash choices
+------------
+
+The row hash uses B = 33. Its multiply is a shift and an add, so the rolling update fits in one cycle as a three-input add::
+
+   RH(x+1) = RH(x) + (RH(x) << 5) + A(x)
+   A(x)    = s(x+8) - s(x) * B^8          B^8 = 0x747C7101
+
+The addend A is computed two cycles ahead from the staged samples, outside the loop. RH(0) is computed outside the loop too, as a sum of eight shifted samples, and loaded into the loop register at x = 0. We rejected B = 257, because its rows 32,0,0,32,0,32,32,0 and 0,32,32,0,32,0,0,32 hash alike (0xE381C080), so blocks that differ only in such rows would collide in key and check. The reference model searches for such collisions with B = 33 and finds none among reorderings of two-valued rows.
+
+The block hash uses C = 0x2C9277B5. It is odd, so every power of C is odd and no row drops out, and C = 5 mod 8, so C - 1 has only two factors of two. A two-term C = 2^k + 1 would leave the low k bits of BH equal to the plain sum of the row hashes, and the check would then not see the order of the rows. With this C only the lowest two bits of the check ignore row order, and only the lowest five ignore sample order within a row. The model shows that swapping two rows or two samples changes both the key and the check for random content.
+
+The column hash is rolled down the rows of each column x::
+
+   BH(x, y) = (BH(x, y-1) - RH(x, y-1) * C^7) * C + RH(x, y+7)
+
+with RH of rows before 0 taken as 0, so that no row of the previous CTU enters a block hash. The multiplies by C and C^7 are by constants and sit in pipelined stages, not in a loop, because the state of column x is read back only 64 steps later.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Window input and staging
+     - ``hme_win_in``
+     - Accepts beats, counts them against ``win_first``, holds the rows of the group being hashed, the next group's rows and the last row of the previous group
+   * - Sequencer
+     - ``hme_seq``
+     - Group and position counters, CTU tag and control, the step valid bit and the registered advance enable
+   * - Row hash (one per lane)
+     - ``hme_row_hash``
+     - Addend pipeline, initial hash, the one-cycle rolling loop and the row-constant and row-identical flags
+   * - Column hash
+     - ``hme_col_hash``
+     - Reads the outgoing row hashes and the column state, rolls four rows per step, writes both back, and forms the flat flags
+   * - Flat filter and insert
+     - ``hme_insert``
+     - Drops flat and out-of-CTU positions, packs the insert beat and ends in the insert skid buffer
+   * - Lookup and verify
+     - ``hme_lookup``
+     - Request queue and skid buffer, table of outstanding requests, response handling, candidate writes and counts, slot ownership
+   * - Match extension
+     - ``hme_extend``
+     - Reads a finished CTU's candidates, promotes and merges, and ends in the match skid buffer
+   * - Registers
+     - ``hme_regs``
+     - AHB-Lite subordinate and the register file
+   * - Crossing
+     - ``hme_cdc``
+     - Control to the core, status, errors and counters back to the fabric
+   * - Wrappers
+     - ``hme_cg``, ``hme_sync``, ``hme_rf_128x64``, ``hme_rf_32x46``
+     - Clock gate, synchronizer, SRAM macros with strobe-gated clocks and registered read data
+
+Every step carries a valid bit from the sequencer to the outputs. When the staging holds no complete step, the sequencer sends an empty step, which writes no macro, moves no row-hash loop and makes no entry. So the last steps of a CTU leave even when the window input pauses.
+
+Only output backpressure stops the hashing pipeline. The sequencer holds one registered advance enable, which is low in a cycle when the insert skid buffer or the request queue reports too little room for the steps already in flight. The same enable opens the pipeline's clock gates and qualifies the macro strobes, so a stalled pipeline holds every stage. While the core is in reset every clock gate is held open, so that the synchronous reset reaches every gated flop.
+
+Each output stream ends in a two-entry skid buffer. The output register takes a new beat in the same cycle as the ready input takes the old one, so a stream runs at one beat per cycle and never drops or repeats an entry.
+
+Unit boundaries
+^^^^^^^^^^^^^^^
+
+The front end (window input to insert) and the back end (lookup, extension and registers) meet at these signals, all on ``clk`` unless named otherwise. ``core_rst`` is the core's synchronous reset, active high, from the reset tree in ``hme``. ``fab_rst`` is ``!hresetn``.
+
+.. list-table:: Front end to ``hme_lookup``
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``lk_valid``
+     - 1
+     - One aligned position to look up this cycle
+   * - ``lk_key``, ``lk_check``, ``lk_block``, ``lk_tag``
+     - 16, 16, 6, 3
+     - Its key, check, block index and CTU tag
+   * - ``lk_end``, ``lk_end_tag``
+     - 1, 3
+     - CTU ``lk_end_tag`` has no more lookups; once per CTU, in the cycle of its last ``lk_valid`` or later
+   * - ``lk_room``
+     - 1 (to the front end)
+     - The request queue can take at least 16 more ``lk_valid`` pulses
+   * - ``ctu_start``, ``ctu_start_tag``
+     - 1, 3
+     - Beat 0 of CTU ``ctu_start_tag`` is accepted; its slot is ``ctu_start_tag[0]``
+   * - ``slot_busy``
+     - 2 (to the front end)
+     - The slot is held by a CTU whose marked match entry has not been sent. Beat 0 of a CTU waits while its slot is busy.
+
+.. list-table:: ``hme_lookup`` to ``hme_extend``
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``ext_ready``, ``ext_ready_tag``
+     - 1, 3
+     - CTU ``ext_ready_tag`` has had its ``lk_end`` and all its requests retired; its candidates are final. Pulses come in CTU order.
+   * - ``cand_count``
+     - 384
+     - Kept candidates of each block, 3 bits at [3 * (slot * 64 + block) +: 3]
+   * - ``ext_done``, ``ext_done_tag``
+     - 1, 3 (from the extension)
+     - The marked match entry of CTU ``ext_done_tag`` has been sent, so its slot is free
+
+The candidate banks ``u_cand0`` to ``u_cand3`` are instantiated in ``hme``. ``hme_lookup`` drives their write ports (``cand_wen[3:0]``, one shared ``cand_waddr[6:0]`` and ``cand_wdata[63:0]``) and ``hme_extend`` their read ports (one shared ``cand_ren`` and ``cand_raddr[6:0]``, and ``cand_rdata0`` to ``cand_rdata3``). The bank of block (bx, by) is (by mod 2) * 2 + (bx mod 2), and its address is {slot, quad, candidate slot} with quad = (by / 2) * 4 + bx / 2. A bank word holds vy in [27:14] and vx in [13:0].
+
+.. list-table:: Core events to ``hme_cdc``
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From
+     - Meaning
+   * - ``ev_insert``
+     - 3
+     - ``hme_insert``
+     - Valid entries in an insert beat taken this cycle
+   * - ``ev_flat``
+     - 3
+     - front end
+     - In-CTU positions dropped as flat this cycle
+   * - ``ev_request``, ``ev_verified``
+     - 1, 1
+     - ``hme_lookup``
+     - A request taken; a candidate kept
+   * - ``ev_ctu``, ``ev_match``
+     - 1, 1
+     - ``hme_extend``
+     - A marked entry taken; a non-empty entry taken
+   * - ``err_frame``
+     - 1
+     - ``hme_win_in``
+     - Framing error
+   * - ``err_extra``, ``err_skip``, ``err_stale``, ``err_orphan``, ``err_timeout``
+     - 1 each
+     - ``hme_lookup``
+     - Response errors
+   * - ``core_busy``
+     - 1
+     - ``hme``
+     - A slot is busy
+
+``hme_cdc`` gives the core ``cfg_valid`` (a control value has arrived since the core reset), ``cfg_enable``, ``cfg_filter`` and ``cfg_lookup``. On the fabric side it takes ``ctrl_value[2:0]`` and ``ctrl_send`` from ``hme_regs`` and gives back ``ctrl_pending``, ``stat_core_ready``, ``stat_core_busy``, ``err_set[5:0]`` (a pulse per bit to set in ERR) and the six counter copies ``cnt_ctus``, ``cnt_inserts``, ``cnt_flats``, ``cnt_requests``, ``cnt_verified`` and ``cnt_matches``.
+
+Memories
+--------
+
+All eight macros are the platform's fakeregfile register files, 1R1W with separate read and write clocks. Each sits in a wrapper that gates each clock pin with its own strobe and registers the read data before any logic, so a read issued in cycle t gives data after the edge that ends cycle t+1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Address
+     - Word
+   * - ``u_rhbuf0``, ``u_rhbuf1``
+     - fakeregfile_128x64
+     - {group parity, x}
+     - Row hashes of lanes 0 and 1 (``u_rhbuf0``) and lanes 2 and 3 (``u_rhbuf1``), lane 2k in [31:0]
+   * - ``u_colst0``, ``u_colst1``
+     - fakeregfile_32x46
+     - x mod 32, with ``u_colst0`` for x < 32 and ``u_colst1`` for the rest
+     - BH in [31:0], then the constant flags of the last seven rows in [38:32] and their identical flags in [45:39]
+   * - ``u_cand0`` to ``u_cand3``
+     - fakeregfile_128x64
+     - {slot, quad, candidate slot}
+     - One candidate vector
+
+In group g the row-hash buffer is read at {g mod 2, x} for the row hashes of group g-2, the rows that leave the column window, and group g's row hashes are written back to the same address a few cycles later. Groups 0 and 1 take the leaving rows as 0. The column state of x is read in one step and written back a fixed number of cycles later, well inside the 64 steps before it is read again. The candidate banks are never cleared: a slot's counts are cleared when a CTU takes the slot, and only counted words are read.
+
+Resets
+------
+
+Only control state has a reset: valid bits, counters, tags, state machines, configuration and status. Data registers (samples, the hash pipeline, SRAM read data, skid-buffer data, the outstanding checks) have none. Each reset costs a gate in front of an ASAP7 scan flop, which has no reset pin, and resetting the data registers as well would add 8,000 to 11,000 cells.
+
+``rst_n`` is sampled through a two-flop synchronizer and a two-stage registered tree, and the result, ``core_rst``, is a synchronous reset. ``hresetn`` is used directly as the fabric side's synchronous reset. A reset of either domain alone is supported, as the interface page states.
+
+Clock crossings
+---------------
+
+Control crosses from ``hclk`` to ``clk`` by a four-phase handshake with a held bus. The fabric side loads the bus only when its request and the synchronized acknowledge are both low, raises the request, and drops it when the acknowledge arrives. The core captures the bus when the synchronized request rises, sets ``cfg_valid`` and raises the acknowledge. A core reset clears ``cfg_valid``; its inverse, "control needed", is synchronized into ``hclk``, and the fabric side starts a fresh transfer whenever it is idle and the core needs control. So a core reset too short for any ``hclk`` edge to see is still followed by a resend. A fabric reset drops the request and marks the reset value of CTRL for sending once the handshake is idle.
+
+Status, errors and counters come back by a second four-phase handshake that runs continuously. Each time the core sees the request rise it copies the counters and status into a held bus and moves its sticky error bits into it, clearing them there. The fabric side copies the bus when the acknowledge arrives and ORs the error bits into ERR. One round takes about four cycles of each clock.
+
+Every crossing path is bounded in the constraints by a maximum delay of one destination period, and every synchronizer has two stages.
+
+Test
+----
+
+Every flop is a scan flop (SDFH, which has only QN, so chains invert). There are eight chains on ``clk`` and one on ``hclk``, stitched in placement order after global placement. Every clock gate is an ICG whose SE pin is ``scan_en``. A reset is needed after scan before normal use. The SRAMs are not in the chains.
