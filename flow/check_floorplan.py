@@ -1,0 +1,153 @@
+#!/usr/bin/env python3
+"""Holds the placed hme DEF and the flow settings to the floorplan targets."""
+
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+from pins import SOUTH_GROUPS
+from settings import read_settings
+
+ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+
+
+def read_lef_sizes(platform):
+    sizes = {}
+    for lef in Path(platform, "lef").glob("*.lef"):
+        for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef.read_text(), re.S):
+            sizes.setdefault(name, (float(width), float(height)))
+    return sizes
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+
+    components = []
+    section = re.search(r"^COMPONENTS.*?^END COMPONENTS", text, re.S | re.M).group(0)
+    for name, master, x, y, orient in re.findall(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", section):
+        components.append((name, master, float(x) / units, float(y) / units, orient))
+
+    pins = []
+    section = re.search(r"^PINS.*?^END PINS", text, re.S | re.M).group(0)
+    for block in section.split("\n    - ")[1:]:
+        name = block.split()[0]
+        use = re.search(r"\+ USE (\S+)", block)
+        layers = set(re.findall(r"\+ LAYER (\S+)", block))
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block)
+        position = (float(place.group(1)) / units, float(place.group(2)) / units) if place else None
+        pins.append((name, use.group(1) if use else "SIGNAL", layers, position))
+
+    special_layers = set()
+    section = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text, re.S | re.M)
+    if section:
+        special_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d)", section.group(0)))
+    signal_layers = set()
+    section = re.search(r"^NETS.*?^END NETS", text, re.S | re.M)
+    if section:
+        signal_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d)", section.group(0)))
+    return die, components, pins, special_layers, signal_layers
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    args = parser.parse_args()
+
+    settings = read_settings()
+    sizes = read_lef_sizes(os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7")))
+    die, components, pins, special_layers, signal_layers = read_def(args.def_file)
+    results = []
+
+    def check(name, passed, detail):
+        results.append(passed)
+        print(f"{'PASS' if passed else 'FAIL'}: {name}: {detail}")
+
+    # Outline and utilization
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    margin = settings["core_margin"]
+    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    ratio = die_width / die_height
+    check("outline", abs(ratio - settings["aspect_ratio"]) < 0.01, f"{die_width:.2f} x {die_height:.2f} um, {ratio:.3f}:1")
+
+    macros = [item for item in components if item[1] in settings["macro_masters"]]
+    cells = [item for item in components if item[1] not in settings["macro_masters"] and not item[1].startswith("TAPCELL")]
+    unknown = sorted({item[1] for item in components if item[1] not in sizes})
+    check("cell views", not unknown, f"{len(unknown)} masters without a LEF size {unknown[:5]}")
+    cell_area = sum(sizes[item[1]][0] * sizes[item[1]][1] for item in cells if item[1] in sizes)
+    macro_area = sum(sizes[item[1]][0] * sizes[item[1]][1] for item in macros)
+    utilization = (cell_area + macro_area) / core_area
+    target = settings["target_utilization"]
+    check("utilization", abs(utilization - target) <= 0.02,
+          f"{100 * utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2, target {100 * target:.0f}% +-2)")
+
+    # Macros on the north edge, in order, facing their channels
+    check("macro count", len(macros) == 8, f"{len(macros)} register-file macros")
+    boxes = {}
+    for name, master, x, y, orient in macros:
+        width, height = sizes[master]
+        boxes[name] = (x, y, x + width, y + height, ORIENTATIONS.get(orient, orient))
+    for name, (x0, y0, x1, y1, orientation) in sorted(boxes.items(), key=lambda item: item[1][0]):
+        flush = core[3] - y1
+        check(f"macro {name}", orientation in ("R0", "MY") and 0 <= flush < 0.05 and x0 >= core[0] and x1 <= core[2],
+              f"{orientation}, top {flush:.3f} um under the core edge")
+        face = x0 if orientation == "R0" else x1
+        facing = [other for other in boxes.values() if other[1] < y1 and y0 < other[3]
+                  and (other[2] <= x0 if orientation == "R0" else other[0] >= x1)]
+        if orientation == "R0":
+            channel = min([face - other[2] for other in facing] + [face - core[0]])
+        else:
+            channel = min([other[0] - face for other in facing] + [core[2] - face])
+        check(f"channel at {name}", channel >= settings["macro_min_channel"],
+              f"{channel:.1f} um in front of its pin face (least {settings['macro_min_channel']})")
+    west_to_east = [name for name, _ in sorted(boxes.items(), key=lambda item: item[1][0])]
+    expected = [name for group in settings["macro_groups"] for name in sorted((n for n in boxes if n.startswith(group)), key=lambda n: [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", n)])]
+    check("macro order", west_to_east == expected, " ".join(name.split(".")[0] for name in west_to_east))
+
+    # Pins
+    signal_pins = [pin for pin in pins if pin[1] not in ("POWER", "GROUND")]
+    unplaced = [pin[0] for pin in signal_pins if pin[3] is None]
+    check("pins placed", not unplaced, f"{len(signal_pins) - len(unplaced)} of {len(signal_pins)}")
+    placed = [pin for pin in signal_pins if pin[3] is not None]
+    south = [pin for pin in placed if pin[3][1] < die[1] + 0.5]
+    west = [pin for pin in placed if pin[3][0] < die[0] + 0.5]
+    south_names = [pin[0] for pin in sorted(south, key=lambda pin: pin[3][0])]
+    wide = [pin[0] for pin in placed if any(pin[0].startswith(group + "_") for group in SOUTH_GROUPS)]
+    check("south edge", sorted(south_names) == sorted(wide) and len(wide) == 427,
+          f"{len(south_names)} pins, {len(wide)} wide-interface pins")
+    expected_order = []
+    for group in SOUTH_GROUPS:
+        expected_order += [name for name in (f"{group}_valid", f"{group}_ready") if name in wide]
+        expected_order += [name for name in wide if name.startswith(group + "_") and "[" not in name and name not in expected_order]
+        buses = sorted({name.split("[")[0] for name in wide if name.startswith(group + "_") and "[" in name})
+        for bus in buses:
+            indexes = sorted(int(name.split("[")[1].rstrip("]")) for name in wide if name.startswith(bus + "["))
+            expected_order += [f"{bus}[{index}]" for index in indexes]
+    check("south order", south_names == expected_order, "west to east in the hash-table manager's bit order")
+    others = sorted(set(pin[0] for pin in placed) - set(wide))
+    check("west edge", sorted(pin[0] for pin in west) == others, f"{len(west)} pins: AHB-Lite, clocks, resets and scan")
+    allowed = set(settings["pin_layers_allowed"])
+    bad_layers = [pin[0] for pin in signal_pins if not pin[2] <= allowed]
+    check("pin layers", not bad_layers, f"signal pins on {sorted(set().union(*(pin[2] for pin in signal_pins)))}")
+
+    # Layers
+    low, high = settings["signal_layers"].split("-")
+    check("signal layers", LAYER_ORDER.index(high) <= LAYER_ORDER.index("M7") and not signal_layers - set(LAYER_ORDER[:7]),
+          f"routing {low} to {high}, signal wires on {sorted(signal_layers) or 'none yet'}")
+    power_pins = [pin for pin in pins if pin[1] in ("POWER", "GROUND")]
+    power_pin_layers = set().union(*(pin[2] for pin in power_pins)) if power_pins else set()
+    check("power layers", power_pin_layers == {"M8", "M9"} and {"M8", "M9"} <= special_layers,
+          f"supply pins on {sorted(power_pin_layers)}, grid on {sorted(special_layers)}")
+
+    passed = all(results)
+    print(f"floorplan check: {'PASS' if passed else 'FAIL'} ({results.count(True)} passed, {results.count(False)} failed)")
+    sys.exit(0 if passed else 1)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,12 @@
+# hme design configuration for make
+
+TOP := hme
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 4
+
+# RTL files come from design.json. The simulation models of the register
+# files are left out, because synthesis takes the macros from Liberty.
+RTL_FILES ?= $(filter-out sim/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc

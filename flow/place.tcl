@@ -1,0 +1,31 @@
+# Global placement, timing driven at the slow and fast corners
+
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(BUILD_DIR)/5_pdn.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# Scan stitching by location runs here once the chains are defined.
+if {[info exists ::env(POST_GLOBAL_PLACE_TCL)] && $::env(POST_GLOBAL_PLACE_TCL) ne ""} {
+    source $::env(POST_GLOBAL_PLACE_TCL)
+}
+
+estimate_parasitics -placement
+set report $::env(BUILD_DIR)/6_place_timing.rpt
+foreach corner $corner_names {
+    report_checks -corner $corner -path_delay max -group_path_count 5 -format full_clock_expanded >> $report
+    report_checks -corner $corner -path_delay min -group_path_count 3 >> $report
+}
+report_tns >> $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_design_area >> $report
+
+write_db $::env(BUILD_DIR)/6_place.odb
+write_def $::env(BUILD_DIR)/6_place.def
+write_verilog $::env(BUILD_DIR)/6_place.v
