@@ -13,10 +13,8 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 # Port loads
-set_load 4 [get_ports {win_ready ins_valid ins_data[*] req_valid req_data[*] rsp_ready}]
-set_load 10 [get_ports {mat_valid mat_data[*]}]
-set_load 10 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
-set_load 10 [get_ports {scan_out[*]}]
+# In shift mode every port sees the tester's 10 fF, the south ports too.
+set_load 10 [all_outputs]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
