@@ -11,11 +11,10 @@ foreach macro $macro_masters {
 }
 read_def $::env(BUILD_DIR)/6_place.def
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M9" visible true
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Instances/*" visible true
-save_image -resolution 0.08 $::env(IMAGE_FILE)
+# Cells and macros over the M1 rails, with the upper grid left out so the
+# placement shows through
+set hidden {}
+foreach layer {M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+    lappend hidden -display_option [list "Layers/$layer" false]
+}
+save_image -resolution 0.08 {*}$hidden $::env(IMAGE_FILE)
