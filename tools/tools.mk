@@ -12,8 +12,9 @@ SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
 # Layout stages are Tcl scripts in OpenROAD's commands.
 LAYOUT = $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS)
 
-# Four-state simulation: a file list, then the top.
-SIMULATE = $(SIM_TOOL) sim --seed 1
+# Four-state simulation: $(call simulate,TOP,FILES,CELL_MODELS), with cell
+# models read as libraries and their timing checks off
+simulate = $(SIM_TOOL) sim --seed 1 --timescale 1ns/1ps -nospecify --top $(1) $(foreach model,$(3),-v $(model)) $(2)
 
 # Equivalence of a netlist to the RTL: netlist, then the work folder.
 PROVE = tools/equiv.sh
