@@ -83,7 +83,7 @@ signoff-ci:
 # Four-state simulation: no control output unknown after reset
 xcheck:
 	@test -f tb/xcheck_tb.sv || { echo "xcheck: FAIL (tb/xcheck_tb.sv is missing)"; exit 1; }
-	$(SIMULATE) $(RTL_FILES) sim/fakeregfile_128x64.v sim/fakeregfile_32x46.v tb/xcheck_tb.sv --top xcheck_tb \
+	$(call simulate,xcheck_tb,$(RTL_FILES) $(MACRO_MODELS) tb/xcheck_tb.sv,$(KIT_CELL_MODELS)) \
 		&& echo "xcheck: PASS" || { echo "xcheck: FAIL"; exit 1; }
 
 image: $(BUILD)/6_place.def

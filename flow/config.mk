@@ -10,3 +10,7 @@ RTL_FILES ?= $(filter-out sim/%,$(shell python3 -c 'import json; print(" ".join(
 
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
+
+# Simulation models of the register files and of the kit's clock gate
+MACRO_MODELS := sim/fakeregfile_128x64.v sim/fakeregfile_32x46.v
+KIT_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
