@@ -156,7 +156,6 @@ def case_mixed():
 
 def malformed_script(engine, answers):
     requests = engine.requests
-    total = len(requests)
     beats = []
 
     def beat(request, vector=(0, 0), cand=1, last=0, check=None):
@@ -164,16 +163,12 @@ def malformed_script(engine, answers):
             check = request.check
         return model.response_beat(request.tag, request.block, check, vector, cand, last)
 
-    def true_vector(request):
-        # The copy that the manager finds in the CTU just before
-        return (-64, 0)
+    # CTUs 1 and 2 repeat the CTU just before them
+    copy = (-64, 0)
 
-    index = 0
-    while index < total:
-        request = requests[index]
+    for index, request in enumerate(requests):
         gate = index + 1
         normal = answers[index]
-        vector = true_vector(request)
 
         if index == 3:
             # A beat with neither candidate nor last changes nothing
@@ -182,34 +177,31 @@ def malformed_script(engine, answers):
         elif index == 64:
             beats.append((gate, beat(request, cand=0, last=1)))
         elif index == 65:
-            for number, offset in enumerate((0, 1, 2, 3)):
-                beats.append((gate, beat(request, (vector[0], offset), last=int(number == 3))))
+            for number in range(4):
+                beats.append((gate, beat(request, (copy[0], number), last=int(number == 3))))
         elif index == 66:
             for number, offset in enumerate((0, 4, 3, 2, 1)):
-                beats.append((gate, beat(request, (vector[0] + offset, 0), last=int(number == 4))))
+                beats.append((gate, beat(request, (copy[0] + offset, 0), last=int(number == 4))))
         elif index == 67:
             beats.append((gate, beat(request, (-10, -10), check=request.check ^ 0x8000)))
-            beats.append((gate, beat(request, vector, last=1)))
+            beats.append((gate, beat(request, copy, last=1)))
         elif index == 68:
-            beats.append((gate, beat(request, vector)))
-            beats.append((gate, beat(request, vector, last=1)))
-        elif index == 69:
-            # Never answered, retired by the next request's beat
+            beats.append((gate, beat(request, copy)))
+            beats.append((gate, beat(request, copy, last=1)))
+        elif index in (69, 140, 141):
+            # Never answered, retired by the next answered request's beat
             pass
         elif index == 71:
             # One candidate, then the next request's beats retire it
-            beats.append((gate, beat(request, vector)))
+            beats.append((gate, beat(request, copy)))
         elif index == 73:
             beats.extend((gate, data) for data in normal)
             beats.append((gate + 1, normal[-1]))
-        elif index in (140, 141):
-            pass
         else:
             beats.extend((gate, data) for data in normal)
-        index += 1
 
     # Unsolicited beat once every request is retired
-    beats.append((total, answers[total - 1][-1]))
+    beats.append((len(requests), answers[len(requests) - 1][-1]))
     return beats
 
 
