@@ -282,7 +282,7 @@ For example, a vector promoted to 32x32 in quadrant 0, and found in three quads 
    * - 63:41
      - 0
 
-The entries of one CTU leave together, and CTUs leave in order. The order of entries within a CTU is free, except that the last one is marked. A CTU with no match sends one entry with last = 1, empty = 1 and every other field 0. With every ready high and every request answered within L cycles, the marked entry of a CTU leaves within 1,024 + L cycles after its last window beat is accepted.
+The entries of one CTU leave together, and CTUs leave in order. The order of entries within a CTU is free, except that the last one is marked. A CTU with no match sends one entry with last = 1, empty = 1, its CTU tag, and every other field 0. With every ready high and every request answered within L cycles, the marked entry of a CTU leaves within 1,024 + L cycles after its last window beat is accepted.
 
 Candidate slots
 ^^^^^^^^^^^^^^^

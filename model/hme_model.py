@@ -388,7 +388,7 @@ def merge_matches(vectors, tag):
                 found.append((vector, block, SIZE_8))
 
     if not found:
-        return [match_entry((0, 0), 0, 0, 0, last=1, empty=1)]
+        return [match_entry((0, 0), 0, 0, tag, last=1, empty=1)]
 
     entries = [match_entry(vector, block, size, tag) for vector, block, size in found]
     entries[-1] |= 1 << 39
