@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-from pins import SOUTH_GROUPS
+from pins import SOUTH_GROUPS, south_order
 from settings import read_settings
 
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
@@ -42,6 +42,11 @@ def read_def(path):
         position = (float(place.group(1)) / units, float(place.group(2)) / units) if place else None
         pins.append((name, use.group(1) if use else "SIGNAL", layers, position))
 
+    rows = []
+    for x, y, count, step in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
+        x, y = float(x) / units, float(y) / units
+        rows.append((x, y, x + int(count) * float(step) / units, y + 0.27))
+
     special_layers = set()
     section = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text, re.S | re.M)
     if section:
@@ -50,7 +55,7 @@ def read_def(path):
     section = re.search(r"^NETS.*?^END NETS", text, re.S | re.M)
     if section:
         signal_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d)", section.group(0)))
-    return die, components, pins, special_layers, signal_layers
+    return die, components, pins, rows, special_layers, signal_layers
 
 
 def main():
@@ -60,7 +65,7 @@ def main():
 
     settings = read_settings()
     sizes = read_lef_sizes(os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7")))
-    die, components, pins, special_layers, signal_layers = read_def(args.def_file)
+    die, components, pins, rows, special_layers, signal_layers = read_def(args.def_file)
     results = []
 
     def check(name, passed, detail):
@@ -105,9 +110,21 @@ def main():
             channel = min([other[0] - face for other in facing] + [core[2] - face])
         check(f"channel at {name}", channel >= settings["macro_min_channel"],
               f"{channel:.1f} um in front of its pin face (least {settings['macro_min_channel']})")
+    # Rows stop at the halo, so the legalizer keeps cells out of it; global
+    # placement alone still lets cells overlap.
+    halo = settings["macro_halo"] - 0.01
+    intruders = [row for row in rows
+                 if any(box[0] - halo < row[2] and row[0] < box[2] + halo and box[1] - halo < row[3] and row[1] < box[3] + halo
+                        for box in boxes.values())]
+    check("macro keep-out", rows and not intruders, f"{len(intruders)} of {len(rows)} rows reach within {settings['macro_halo']} um of a macro")
     west_to_east = [name for name, _ in sorted(boxes.items(), key=lambda item: item[1][0])]
     expected = [name for group in settings["macro_groups"] for name in sorted((n for n in boxes if n.startswith(group)), key=lambda n: [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", n)])]
     check("macro order", west_to_east == expected, " ".join(name.split(".")[0] for name in west_to_east))
+
+    # Scan
+    flops = [item for item in cells if re.match(r"(DFF|SDF)", item[1])]
+    plain = [item[0] for item in flops if not item[1].startswith("SDFH")]
+    check("scan flops", flops and not plain, f"{len(flops) - len(plain)} of {len(flops)} flops are SDFH {plain[:3]}")
 
     # Pins
     signal_pins = [pin for pin in pins if pin[1] not in ("POWER", "GROUND")]
@@ -120,14 +137,14 @@ def main():
     wide = [pin[0] for pin in placed if any(pin[0].startswith(group + "_") for group in SOUTH_GROUPS)]
     check("south edge", sorted(south_names) == sorted(wide) and len(wide) == 427,
           f"{len(south_names)} pins, {len(wide)} wide-interface pins")
-    expected_order = []
-    for group in SOUTH_GROUPS:
-        expected_order += [name for name in (f"{group}_valid", f"{group}_ready") if name in wide]
-        expected_order += [name for name in wide if name.startswith(group + "_") and "[" not in name and name not in expected_order]
-        buses = sorted({name.split("[")[0] for name in wide if name.startswith(group + "_") and "[" in name})
-        for bus in buses:
-            indexes = sorted(int(name.split("[")[1].rstrip("]")) for name in wide if name.startswith(bus + "["))
-            expected_order += [f"{bus}[{index}]" for index in indexes]
+    buses = {}
+    for name in wide:
+        if "[" in name:
+            bus, index = name.rstrip("]").split("[")
+            buses.setdefault(bus, []).append(int(index))
+    ports = [(name, None) for name in sorted(wide) if "[" not in name]
+    ports += [(bus, (max(indexes), min(indexes))) for bus, indexes in sorted(buses.items())]
+    expected_order = south_order(ports)
     check("south order", south_names == expected_order, "west to east in the hash-table manager's bit order")
     others = sorted(set(pin[0] for pin in placed) - set(wide))
     check("west edge", sorted(pin[0] for pin in west) == others, f"{len(west)} pins: AHB-Lite, clocks, resets and scan")

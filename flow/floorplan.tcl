@@ -75,6 +75,16 @@ foreach {west_name east_name} $macros {
     }
 }
 
+# Keep-outs
+# Global placement does not see the rows that tapcell cuts, so each macro
+# also gets a hard blockage over its halo.
+set halo [expr {round($macro_halo * $micron)}]
+foreach name $macros {
+    set box [[$block findInst $name] getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {min([$box yMax] + $halo, round($core_top * $micron))}]
+}
+
 # Taps, with rows cut back around the macros
 tapcell -tapcell_master $tap_master -endcap_master $tap_master \
     -distance $tap_distance \
