@@ -65,9 +65,13 @@ module hme_col_hash (
 
   // C = 0x2C9277B5 has the signed digits +2^0 +2^2 -2^4 -2^6 -2^11 +2^15
   // +2^17 +2^20 +2^23 -2^26 -2^28 +2^30. The digits from 2^17 up act on
-  // the low 15 bits only.
+  // the low 15 bits only, and 2^11 and 2^15 join the lane's difference.
   function automatic logic [31:0] times_base_low(input logic [31:0] value);
-    return value + (value << 2) - (value << 4) - (value << 6) - (value << 11) + (value << 15);
+    return value + (value << 2) - (value << 4) - (value << 6);
+  endfunction
+
+  function automatic logic [31:0] plus_base_middle(input logic [31:0] value, input logic [31:0] addend);
+    return addend + (value << 15) - (value << 11);
   endfunction
 
   function automatic logic [14:0] times_base_high(input logic [14:0] value);
@@ -75,9 +79,14 @@ module hme_col_hash (
   endfunction
 
   // C^8 = 0x4306E161 has the signed digits +2^0 -2^5 -2^7 +2^9 -2^13 -2^16
-  // +2^19 -2^24 +2^26 +2^30.
-  function automatic logic [31:0] times_pow8_low(input logic [31:0] value);
-    return value - (value << 5) - (value << 7) + (value << 9) - (value << 13);
+  // +2^19 -2^24 +2^26 +2^30. The row hash takes the first two digits away
+  // from the leaving row in the same sum.
+  function automatic logic [31:0] minus_pow8_first(input logic [31:0] value, input logic [31:0] fresh_hash);
+    return fresh_hash + (value << 5) - value;
+  endfunction
+
+  function automatic logic [31:0] minus_pow8_middle(input logic [31:0] value);
+    return (value << 7) + (value << 13) - (value << 9);
   endfunction
 
   function automatic logic [15:0] times_pow8_high(input logic [15:0] value);
@@ -85,10 +94,11 @@ module hme_col_hash (
   endfunction
 
   logic             pipe_clk;
-  logic [3:0][31:0] leave_low;
-  logic [3:0][15:0] leave_high;
-  logic [3:0][31:0] fresh;
-  logic [3:0][31:0] removed;
+  logic [5:4]       leave_keep;
+  logic [3:0][31:0] leaving;
+  logic [3:0][31:0] first_part;
+  logic [3:0][31:0] middle_part;
+  logic [3:0][15:0] high_part;
   logic [3:0][31:0] difference;
   logic [45:0]      column;
   logic [31:0]      state;
@@ -143,25 +153,33 @@ module hme_col_hash (
   assign cs_wdata = {flags[15], word[15][3]};
 
   // Stages 6 and 7: differences
-  // The leaving rows are multiplied as read, and the product is dropped a
-  // stage later, to keep the group decode off the multiply.
+  // The read strobe rides along to mask the read data, which keeps the group
+  // decode off the multiply.
   always_ff @(posedge pipe_clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      leave_low[lane] <= times_pow8_low(rh_rdata[32 * lane +: 32]);
-      leave_high[lane] <= times_pow8_high(rh_rdata[32 * lane +: 16]);
-      fresh[lane] <= row_hash[32 * lane +: 32];
+    if (core_rst) begin
+      leave_keep <= '0;
+    end else begin
+      leave_keep <= {leave_keep[4], rh_ren};
     end
   end
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      removed[lane] = (group[6] > 5'd1) ? leave_low[lane] + {leave_high[lane], 16'd0} : 32'd0;
+      leaving[lane] = rh_rdata[32 * lane +: 32] & {32{leave_keep[5]}};
     end
   end
 
   always_ff @(posedge pipe_clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      difference[lane] <= fresh[lane] - removed[lane];
+      first_part[lane] <= minus_pow8_first(leaving[lane], row_hash[32 * lane +: 32]);
+      middle_part[lane] <= minus_pow8_middle(leaving[lane]);
+      high_part[lane] <= times_pow8_high(leaving[lane][15:0]);
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      difference[lane] <= first_part[lane] + middle_part[lane] - {high_part[lane], 16'd0};
     end
   end
 
@@ -197,24 +215,24 @@ module hme_col_hash (
 
   // Stages 8 to 15: the rolling chain
   // Word k holds lane k's difference until lane k takes its turn, and its
-  // block hash from then on. Lane k multiplies in stage 8 + 2k and adds in
-  // the stage after.
+  // block hash from then on. Lane k forms three partial sums in stage
+  // 8 + 2k, one of them in its own word, and adds them in the stage after.
   always_ff @(posedge pipe_clk) begin
     product_low[0] <= times_base_low(state);
     product_high[0] <= times_base_high(state[14:0]);
-    word[8] <= difference;
+    word[8] <= {difference[3:1], plus_base_middle(state, difference[0])};
     word[9] <= {word[8][3:1], product_low[0] + {product_high[0], 17'd0} + word[8][0]};
     product_low[1] <= times_base_low(word[9][0]);
     product_high[1] <= times_base_high(word[9][0][14:0]);
-    word[10] <= word[9];
+    word[10] <= {word[9][3:2], plus_base_middle(word[9][0], word[9][1]), word[9][0]};
     word[11] <= {word[10][3:2], product_low[1] + {product_high[1], 17'd0} + word[10][1], word[10][0]};
     product_low[2] <= times_base_low(word[11][1]);
     product_high[2] <= times_base_high(word[11][1][14:0]);
-    word[12] <= word[11];
+    word[12] <= {word[11][3], plus_base_middle(word[11][1], word[11][2]), word[11][1:0]};
     word[13] <= {word[12][3], product_low[2] + {product_high[2], 17'd0} + word[12][2], word[12][1:0]};
     product_low[3] <= times_base_low(word[13][2]);
     product_high[3] <= times_base_high(word[13][2][14:0]);
-    word[14] <= word[13];
+    word[14] <= {plus_base_middle(word[13][2], word[13][3]), word[13][2:0]};
     word[15] <= {product_low[3] + {product_high[3], 17'd0} + word[14][3], word[14][2:0]};
   end
 
