@@ -2,6 +2,7 @@
 
 include flow/config.mk
 include tools/tools.mk
+-include tools/sim.mk
 
 BUILD := build/hme
 STAMPS := $(BUILD)/stamps
@@ -15,7 +16,7 @@ export THREADS
 export FLOW_DIR := flow
 export BUILD_DIR := $(BUILD)
 
-.PHONY: synth scan floorplan pins grid place ci-flow equiv check-floorplan early signoff-ci xcheck ci image FORCE
+.PHONY: synth scan floorplan pins grid place ci-flow equiv check-floorplan early signoff-ci ci image FORCE
 
 synth: $(BUILD)/synth.v
 scan: $(BUILD)/2_scan.odb
@@ -79,12 +80,6 @@ early: $(BUILD)/6_place.def
 
 signoff-ci:
 	signoff run signoff/hme.toml --only lock,design,bench,mutants --out build/signoff-ci
-
-# Four-state simulation: no control output unknown after reset
-xcheck:
-	@test -f tb/xcheck_tb.sv || { echo "xcheck: FAIL (tb/xcheck_tb.sv is missing)"; exit 1; }
-	$(call simulate,xcheck_tb,$(RTL_FILES) $(MACRO_MODELS) tb/xcheck_tb.sv,$(KIT_CELL_MODELS)) \
-		&& echo "xcheck: PASS" || { echo "xcheck: FAIL"; exit 1; }
 
 image: $(BUILD)/6_place.def
 	IMAGE_FILE=$(BUILD)/6_place.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(LOGS)/image.log 2>&1
