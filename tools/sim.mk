@@ -1,0 +1,51 @@
+# Simulation of hme: the top-level testbench and the four-state check
+
+SIM_BUILD := build/tb
+BENCH_TOP := hme_tb
+BENCH_BIN := $(SIM_BUILD)/verilated/$(BENCH_TOP)
+
+design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+BENCH_RUNS := $(call design_field,";".join(d["bench"]["plusargs"]).replace(" ", "@"))
+CLK_PERIOD_NS := $(call design_field,d["clocks"][0]["period_ns"])
+SIM_RTL := $(call design_field," ".join(d["files"]))
+SIM_MACROS := sim/fakeregfile_128x64.v sim/fakeregfile_32x46.v
+
+# Model of the kit's clock gate for the two-state build. The kit's own cell
+# model is built from primitives that the two-state build does not take.
+ICG_MODEL ?= $(SIM_BUILD)/icg_model.sv
+
+.PHONY: bench bench-run xcheck
+
+# Two-state bench: built as sign-off builds it, one process per run
+$(BENCH_BIN): tb/hme_tb.sv $(SIM_RTL) $(SIM_MACROS) $(ICG_MODEL)
+	@test -f $(ICG_MODEL) || { echo "bench: FAIL ($(ICG_MODEL) is missing)"; exit 1; }
+	@mkdir -p $(@D)
+	$(SIM_TOOL) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --timescale 1ns/1ps \
+		--top-module $(BENCH_TOP) --Mdir $(@D)/obj -o ../$(BENCH_TOP) \
+		$(ICG_MODEL) $(SIM_MACROS) $(SIM_RTL) tb/hme_tb.sv > $(SIM_BUILD)/verilate.log 2>&1 \
+		|| { tail -20 $(SIM_BUILD)/verilate.log; exit 1; }
+
+bench: $(BENCH_BIN)
+	@failed=0; \
+	for run in $(subst ;, ,$(BENCH_RUNS)); do \
+		args="$$(echo $$run | tr @ ' ')"; \
+		log=$(SIM_BUILD)/$$(echo $$run | tr -c 'a-z0-9_\n' '_').log; \
+		start=$$(date +%s%N); \
+		$(BENCH_BIN) $$args +period_ns=$(CLK_PERIOD_NS) > $$log 2>&1; \
+		milliseconds=$$((($$(date +%s%N) - start) / 1000000)); \
+		if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+		printf '%-32s %s %6d ms  %s\n' "$$args" $$verdict $$milliseconds "$$(grep -h '^FIGURE' $$log)"; \
+	done; \
+	test $$failed -eq 0
+
+# One run: make bench-run RUN="+test=backpressure +seed=3"
+bench-run: $(BENCH_BIN)
+	$(BENCH_BIN) $(RUN) +period_ns=$(CLK_PERIOD_NS)
+
+# Four-state check, with the kit's cell models and the register-file models
+xcheck:
+	@mkdir -p $(SIM_BUILD)
+	$(call simulate,hme_xcheck_tb,$(SIM_MACROS) $(SIM_RTL) tb/hme_xcheck_tb.sv,$(KIT_CELL_MODELS)) \
+		> $(SIM_BUILD)/xcheck.log 2>&1; status=$$?; \
+	grep -E '^(XCHECK|unknown)' $(SIM_BUILD)/xcheck.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(SIM_BUILD)/xcheck.log; then echo "xcheck: FAIL"; exit 1; fi
