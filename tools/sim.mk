@@ -7,8 +7,6 @@ BENCH_BIN := $(SIM_BUILD)/verilated/$(BENCH_TOP)
 design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
 BENCH_RUNS := $(call design_field,";".join(d["bench"]["plusargs"]).replace(" ", "@"))
 CLK_PERIOD_NS := $(call design_field,d["clocks"][0]["period_ns"])
-SIM_RTL := $(call design_field," ".join(d["files"]))
-SIM_MACROS := sim/fakeregfile_128x64.v sim/fakeregfile_32x46.v
 
 # Model of the kit's clock gate for the two-state build. The kit's own cell
 # model is built from primitives that the two-state build does not take.
@@ -17,12 +15,12 @@ ICG_MODEL ?= $(SIM_BUILD)/icg_model.sv
 .PHONY: bench bench-run xcheck
 
 # Two-state bench: built as sign-off builds it, one process per run
-$(BENCH_BIN): tb/hme_tb.sv $(SIM_RTL) $(SIM_MACROS) $(ICG_MODEL)
+$(BENCH_BIN): tb/hme_tb.sv $(RTL_FILES) $(MACRO_MODELS) $(ICG_MODEL)
 	@test -f $(ICG_MODEL) || { echo "bench: FAIL ($(ICG_MODEL) is missing)"; exit 1; }
 	@mkdir -p $(@D)
 	$(SIM_TOOL) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --timescale 1ns/1ps \
 		--top-module $(BENCH_TOP) --Mdir $(@D)/obj -o ../$(BENCH_TOP) \
-		$(ICG_MODEL) $(SIM_MACROS) $(SIM_RTL) tb/hme_tb.sv > $(SIM_BUILD)/verilate.log 2>&1 \
+		$(ICG_MODEL) $(MACRO_MODELS) $(RTL_FILES) tb/hme_tb.sv > $(SIM_BUILD)/verilate.log 2>&1 \
 		|| { tail -20 $(SIM_BUILD)/verilate.log; exit 1; }
 
 bench: $(BENCH_BIN)
@@ -45,7 +43,7 @@ bench-run: $(BENCH_BIN)
 # Four-state check, with the kit's cell models and the register-file models
 xcheck:
 	@mkdir -p $(SIM_BUILD)
-	$(call simulate,hme_xcheck_tb,$(SIM_MACROS) $(SIM_RTL) tb/hme_xcheck_tb.sv,$(KIT_CELL_MODELS)) \
+	$(call simulate,hme_xcheck_tb,$(MACRO_MODELS) $(RTL_FILES) tb/hme_xcheck_tb.sv,$(KIT_CELL_MODELS)) \
 		> $(SIM_BUILD)/xcheck.log 2>&1; status=$$?; \
 	grep -E '^(XCHECK|unknown)' $(SIM_BUILD)/xcheck.log; \
 	if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(SIM_BUILD)/xcheck.log; then echo "xcheck: FAIL"; exit 1; fi
