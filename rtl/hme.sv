@@ -305,6 +305,8 @@ module hme #(
   );
 
   // Row-hash buffer, lanes 0 and 1 then lanes 2 and 3
+  // The hashing memories run on the column hash's gated clock, so a stall
+  // holds their registered read data along with the rest of the pipeline.
   hme_rf_128x64 u_rhbuf0 (
     .clk     (mem_clk),
     .scan_en (scan_en),
