@@ -43,7 +43,7 @@ module hme_insert (
   logic [2:0]   flat_count;
 
   // Entries
-  // Lane k of group g holds y = 4g + k - 7, in_ctu the CTU from group 2 on
+  // Lane k of group g holds y = 4g + k - 7, inside the CTU from group 2 on
   // (group 1 for lane 3) up to group 17 (group 16 for lane 3).
   assign in_ctu[0] = step_group > 5'd1;
   assign in_ctu[1] = step_group > 5'd1;
