@@ -385,7 +385,7 @@ module hme_extend (
 
   always_comb begin
     if (finish_push & !pending_valid) begin
-      skid_in_entry = {1'b1, 1'b1, 39'd0};
+      skid_in_entry = {1'b1, 1'b1, ctu_tag, 36'd0};
     end else begin
       skid_in_entry = {1'b0, finish_push, ctu_tag, pending_size, pending_block, pending_vector};
     end
@@ -441,18 +441,18 @@ module hme_extend (
   assign mat_data = {23'd0, out_entry};
 
   // Done and events
-  // The empty entry carries tag 0, so the done tag is counted here. CTUs
-  // finish in tag order from 0 after a core reset.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       done_pulse <= 1'b0;
       match_pulse <= 1'b0;
-      done_tag <= 3'd0;
     end else begin
       done_pulse <= taken & out_entry[39];
       match_pulse <= taken & !out_entry[40];
-      done_tag <= done_tag + {2'd0, done_pulse};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    done_tag <= out_entry[38:36];
   end
 
   assign ext_done = done_pulse;
