@@ -81,8 +81,10 @@ early: $(BUILD)/6_place.def
 signoff-ci:
 	signoff run signoff/hme.toml --only lock,design,bench,mutants --out build/signoff-ci
 
-image: $(BUILD)/6_place.def
-	IMAGE_FILE=$(BUILD)/6_place.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(LOGS)/image.log 2>&1
+# Layout picture, drawn by OpenROAD because the layout tool draws none
+image: doc/hme_placed.png
+doc/hme_placed.png: $(BUILD)/6_place.def flow/image.tcl
+	IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(LOGS)/image.log 2>&1
 
 CI_PARTS := signoff-ci ci-flow early equiv check-floorplan xcheck
 ci:

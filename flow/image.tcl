@@ -17,4 +17,4 @@ set hidden {}
 foreach layer {M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend hidden -display_option [list "Layers/$layer" false]
 }
-save_image -resolution 0.08 {*}$hidden $::env(IMAGE_FILE)
+save_image -resolution 0.15 {*}$hidden $::env(IMAGE_FILE)
