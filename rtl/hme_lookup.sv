@@ -1,10 +1,10 @@
 // Lookup requests, response verification and candidate writes.
-// Aligned positions from the column hash wait in a request queue and leave
-// through a skid buffer, and each request taken joins an in-order table with
-// its check. Response beats are handled one per cycle against the oldest
-// request, except that a skipped request costs one more cycle on the same beat.
-// Kept candidates go to the banks, and a CTU is handed to the extension once
-// its last lookup has come and every one of its requests has been retired.
+// Aligned positions wait in a request queue and leave through a skid buffer,
+// and each request taken joins an in-order table with its check. Response
+// beats are handled one per cycle against the oldest request, and a skipped
+// request costs one more cycle on the same beat. Kept candidates go to the
+// banks, and a CTU is handed to the extension once its last lookup has come
+// and all its requests are retired.
 module hme_lookup (
   input  logic         clk,
   input  logic         core_rst,

@@ -98,8 +98,8 @@ module hme_regs (
     end
   end
 
-  // The send flag is set through the reset, so the reset value of CTRL goes
-  // to the core in the first cycle after fab_rst falls.
+  // The send flag is held set through the reset, so ctrl_send also pulses in
+  // the first cycle after fab_rst falls and the reset value of CTRL is sent.
   always_ff @(posedge hclk) begin
     send_after <= fab_rst | write_ctrl;
   end
