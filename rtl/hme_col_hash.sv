@@ -12,7 +12,7 @@ module hme_col_hash (
   input  logic         advance,
   output logic         mem_clk,
 
-  // step at the row-hash buffer read
+  // step at the memory reads
   input  logic         read_valid,
   input  logic [5:0]   read_x,
   input  logic [4:0]   read_group,
@@ -94,14 +94,15 @@ module hme_col_hash (
   endfunction
 
   logic             pipe_clk;
-  logic [5:4]       leave_keep;
+  logic             read_done;
+  logic [3:0]       leave_keep;
   logic [3:0][31:0] leaving;
   logic [3:0][31:0] first_part;
   logic [3:0][31:0] middle_part;
   logic [3:0][15:0] high_part;
   logic [3:0][31:0] difference;
   logic [45:0]      column;
-  logic [31:0]      state;
+  logic [31:0]      state [6:7];
   logic [6:0]       stored_constant;
   logic [6:0]       stored_identical;
   logic [3:0]       constant_run;
@@ -116,12 +117,9 @@ module hme_col_hash (
   logic [4:0]       group [6:15];
   logic [2:0]       tag [6:15];
   logic [15:6]      filter;
-  logic [7:6]       lookup;
-  logic [3:0]       constant_now [6:7];
-  logic [3:0]       identical_now [6:7];
-  logic [15:8]      request;
-  logic [3:0]       flat_held [8:15];
-  logic [13:0]      flags [8:15];
+  logic [15:6]      request;
+  logic [3:0]       flat_held [6:15];
+  logic [13:0]      flags [6:15];
 
   // The memory wrappers run on this gated clock too, so their registered
   // read data holds while the pipeline stalls and stays with the step that
@@ -144,9 +142,9 @@ module hme_col_hash (
   assign rh_waddr = {step_group[0], step_x};
   assign rh_wdata = row_hash;
 
-  assign cs_ren[0] = step_valid & (step_group != 5'd0) & ~step_x[5];
-  assign cs_ren[1] = step_valid & (step_group != 5'd0) & step_x[5];
-  assign cs_raddr = step_x[4:0];
+  assign cs_ren[0] = read_valid & (read_group != 5'd0) & ~read_x[5];
+  assign cs_ren[1] = read_valid & (read_group != 5'd0) & read_x[5];
+  assign cs_raddr = read_x[4:0];
   assign cs_wen[0] = valid[15] & ~x[15][5];
   assign cs_wen[1] = valid[15] & x[15][5];
   assign cs_waddr = x[15][4:0];
@@ -154,18 +152,21 @@ module hme_col_hash (
 
   // Stages 6 and 7: differences
   // The read strobe rides along to mask the read data, which keeps the group
-  // decode off the multiply.
+  // decode off the multiply. Each lane has its own copy of the mask bit to
+  // keep its fanout low.
   always_ff @(posedge pipe_clk) begin
     if (core_rst) begin
+      read_done <= 1'b0;
       leave_keep <= '0;
     end else begin
-      leave_keep <= {leave_keep[4], rh_ren};
+      read_done <= rh_ren;
+      leave_keep <= {4{read_done}};
     end
   end
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      leaving[lane] = rh_rdata[32 * lane +: 32] & {32{leave_keep[5]}};
+      leaving[lane] = rh_rdata[32 * lane +: 32] & {32{leave_keep[lane]}};
     end
   end
 
@@ -186,8 +187,7 @@ module hme_col_hash (
   // Column state and flat flags
   // Stored bit j belongs to row 4g - 7 + j. Lane k needs constant rows
   // 4g + k - 7 to 4g + k and identical rows 4g + k - 6 to 4g + k.
-  assign column = x[7][5] ? cs_rdata[91:46] : cs_rdata[45:0];
-  assign state = (group[7] == 5'd0) ? 32'd0 : column[31:0];
+  assign column = step_x[5] ? cs_rdata[91:46] : cs_rdata[45:0];
   assign stored_constant = column[38:32];
   assign stored_identical = column[45:39];
 
@@ -202,8 +202,8 @@ module hme_col_hash (
         identical_run[lane] &= stored_identical[j];
       end
       for (int k = 0; k <= lane; k++) begin
-        constant_run[lane] &= constant_now[7][k];
-        identical_run[lane] &= identical_now[7][k];
+        constant_run[lane] &= row_constant[k];
+        identical_run[lane] &= row_identical[k];
       end
       step_flat[lane] = constant_run[lane] | identical_run[lane];
     end
@@ -211,16 +211,23 @@ module hme_col_hash (
 
   // Lane 3 holds the aligned blocks: y = 4g - 4 is a multiple of 8 in the
   // odd groups 1 to 15.
-  assign step_request = lookup[7] & group[7][0] & ~group[7][4] & (x[7][2:0] == 3'd0) & ~(step_flat[3] & filter[7]);
+  assign step_request = step_lookup & step_group[0] & ~step_group[4] & (step_x[2:0] == 3'd0) & ~(step_flat[3] & step_filter);
+
+  // The column state passes two registers before its multiply, so the bank
+  // select and the group 0 decode stay off that stage.
+  always_ff @(posedge pipe_clk) begin
+    state[6] <= (step_group == 5'd0) ? 32'd0 : column[31:0];
+    state[7] <= state[6];
+  end
 
   // Stages 8 to 15: the rolling chain
   // Word k holds lane k's difference until lane k takes its turn, and its
   // block hash from then on. Lane k forms three partial sums in stage
   // 8 + 2k, one of them in its own word, and adds them in the stage after.
   always_ff @(posedge pipe_clk) begin
-    product_low[0] <= times_base_low(state);
-    product_high[0] <= times_base_high(state[14:0]);
-    word[8] <= {difference[3:1], plus_base_middle(state, difference[0])};
+    product_low[0] <= times_base_low(state[7]);
+    product_high[0] <= times_base_high(state[7][14:0]);
+    word[8] <= {difference[3:1], plus_base_middle(state[7], difference[0])};
     word[9] <= {word[8][3:1], product_low[0] + {product_high[0], 17'd0} + word[8][0]};
     product_low[1] <= times_base_low(word[9][0]);
     product_high[1] <= times_base_high(word[9][0][14:0]);
@@ -250,22 +257,14 @@ module hme_col_hash (
     group[6] <= step_group;
     tag[6] <= step_tag;
     filter[6] <= step_filter;
-    lookup[6] <= step_lookup;
-    constant_now[6] <= row_constant;
-    identical_now[6] <= row_identical;
-    lookup[7] <= lookup[6];
-    constant_now[7] <= constant_now[6];
-    identical_now[7] <= identical_now[6];
-    request[8] <= step_request;
-    flat_held[8] <= step_flat;
-    flags[8] <= {identical_now[7], stored_identical[6:4], constant_now[7], stored_constant[6:4]};
+    request[6] <= step_request;
+    flat_held[6] <= step_flat;
+    flags[6] <= {row_identical, stored_identical[6:4], row_constant, stored_constant[6:4]};
     for (int stage = 7; stage <= 15; stage++) begin
       x[stage] <= x[stage - 1];
       group[stage] <= group[stage - 1];
       tag[stage] <= tag[stage - 1];
       filter[stage] <= filter[stage - 1];
-    end
-    for (int stage = 9; stage <= 15; stage++) begin
       request[stage] <= request[stage - 1];
       flat_held[stage] <= flat_held[stage - 1];
       flags[stage] <= flags[stage - 1];
