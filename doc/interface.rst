@@ -14,7 +14,7 @@ Clocks and resets
    * - ``clk``
      - Core clock, 1.125 GHz (889 ps). Every stream port is sampled on its rising edge.
    * - ``rst_n``
-     - Core reset, active low, asynchronous. It passes a two-flop synchronizer and a registered reset tree, so the core stays in reset for at least 4 ``clk`` cycles after ``rst_n`` rises. Hold it low for at least 4 ``clk`` cycles.
+     - Core reset, active low, asynchronous. It passes a two-flop synchronizer and a two-stage registered reset tree, so the core enters reset on the fifth ``clk`` edge after ``rst_n`` falls and leaves it on the fifth after ``rst_n`` rises. Hold it low for at least 2 ``clk`` cycles.
    * - ``hclk``
      - Fabric clock, 500 MHz, asynchronous to ``clk``. The AHB-Lite port is sampled on its rising edge.
    * - ``hresetn``
@@ -362,17 +362,17 @@ A transfer is taken in a cycle where ``ahb_hsel``, ``ahb_hready`` and ``ahb_htra
 
 A write to ERR clears the bits written as 1. A bit that is raised in the same cycle stays set.
 
-A write to CTRL is sent to the core at once if no control transfer is in flight, and after it completes otherwise, so the core always ends up with the latest value. STATUS.PENDING is 1 from the write until the core has taken the value. The core applies ENABLE before beat 0 of the next window and FILTER and LOOKUP to the CTU of that window; a CTU in progress runs to its end as it began.
+A write to CTRL is sent to the core at once if no control transfer is in flight, and after it completes otherwise, so the core always ends up with the latest value. STATUS.PENDING is 1 from the cycle after the write until the core has taken the value. The core applies ENABLE before beat 0 of the next window and FILTER and LOOKUP to the CTU of that window; a CTU in progress runs to its end as it began.
 
 Resets
 ------
 
-While the core is in reset, ``win_ready``, ``rsp_ready``, ``ins_valid``, ``req_valid`` and ``mat_valid`` are low. While the fabric is in reset, ``ahb_hreadyout`` is high, ``ahb_hresp`` is low and no transfer is taken.
+While the core is in reset, ``win_ready``, ``rsp_ready``, ``ins_valid``, ``req_valid`` and ``mat_valid`` are low. Counted from ``rst_n``, they are low from the fifth ``clk`` edge after it falls, and a beat offered before then may still be taken and then lost. While the fabric is in reset, ``ahb_hreadyout`` is high, ``ahb_hresp`` is low and no transfer is taken.
 
 Core reset alone
 ^^^^^^^^^^^^^^^^
 
-All CTU work is dropped: the window being received, the staging, every step in the pipeline, unsent insert, request and match beats, the outstanding requests and both candidate slots. The CTU tag restarts at 0 and the counters are cleared. The registers and the AHB-Lite port keep working, and ERR keeps what it has. After the reset, the fabric side sends the current CTRL value again without any write, and ``win_ready`` stays low until the core holds it (STATUS.CORE_READY). This holds however short the reset is, even when no ``hclk`` edge falls within it. The hash-table manager drops its outstanding work, as stated under Lookup responses.
+All CTU work is dropped: the window being received, the staging, every step in the pipeline, unsent insert, request and match beats, the outstanding requests and both candidate slots. The CTU tag restarts at 0 and the counters are cleared. The registers and the AHB-Lite port keep working, and ERR keeps what it has. An error raised in the core less than one status round (about 8 ``hclk`` cycles) before the reset may not reach ERR. After the reset, the fabric side sends the current CTRL value again without any write, and ``win_ready`` stays low until the core holds it (STATUS.CORE_READY). This holds however short the reset is, even when no ``hclk`` edge falls within it. The hash-table manager drops its outstanding work, as stated under Lookup responses.
 
 Fabric reset alone
 ^^^^^^^^^^^^^^^^^^

@@ -18,7 +18,7 @@ The row hash uses B = 33. Its multiply is a shift and an add, so the rolling upd
    RH(x+1) = RH(x) + (RH(x) << 5) + A(x)
    A(x)    = s(x+8) - s(x) * B^8          B^8 = 0x747C7101
 
-The addend A is computed two cycles ahead from the staged samples, outside the loop. RH(0) is computed outside the loop too, as a sum of eight shifted samples, and loaded into the loop register at x = 0. We rejected B = 257, because its rows 32,0,0,32,0,32,32,0 and 0,32,32,0,32,0,0,32 hash alike (0xE381C080), so blocks that differ only in such rows would collide in key and check. The reference model's collision search (``model/collision.py``) confirms this. Over every reordering of two-valued rows of eight samples it finds 1,920 colliding pairs with B = 257, the one above among them, and none with B = 33. Rows of more levels can still collide with B = 33 (0,4,5,6,1,8,3,5 and its rotation 4,5,6,1,8,3,5,0 both hash to 0x40000000), but no two reorderings whose samples differ by 6 or less at every position do, against a difference of 2 for B = 257.
+The addend is computed from the staged samples in four pipeline stages outside the loop. At step x the lane takes s(x+7) and s(x-1) and forms A(x-1) = s(x+7) - s(x-1) * B^8, with B^8 split at bit 18 into two sums of five signed shifted terms. RH(0) takes four stages too: pairs s(2i) * 33 + s(2i+1), then two multiplies by 33^2 = 1089 = 2^10 + 2^6 + 1. It is loaded into the loop register at x = 0. The loop register has its own clock gate, opened only by a valid step while the pipeline advances, and no reset. We rejected B = 257, because its rows 32,0,0,32,0,32,32,0 and 0,32,32,0,32,0,0,32 hash alike (0xE381C080), so blocks that differ only in such rows would collide in key and check. The reference model's collision search (``model/collision.py``) confirms this. Over every reordering of two-valued rows of eight samples it finds 1,920 colliding pairs with B = 257, the one above among them, and none with B = 33. Rows of more levels can still collide with B = 33 (0,4,5,6,1,8,3,5 and its rotation 4,5,6,1,8,3,5,0 both hash to 0x40000000), but no two reorderings whose samples differ by 6 or less at every position do, against a difference of 2 for B = 257.
 
 The block hash uses C = 0x2C9277B5. It is odd, so every power of C is odd and no row drops out, and C = 5 mod 8, so C - 1 has only two factors of two. A two-term C = 2^k + 1 would leave the low k bits of BH equal to the plain sum of the row hashes, and the check would then not see the order of the rows. With this C only the lowest two bits of the check ignore row order, and only the lowest five ignore sample order within a row. The same script swaps two samples or two rows of 100,000 random blocks each. A sample swap changed the key in 99.38% of blocks and the check in all of them. A row swap changed the key in 99.999% and the check in 99.992%. The key stays the same only for swaps near the end of the bottom row, whose change is too small to reach bit 16, and the check catches those.
 
@@ -26,7 +26,7 @@ The column hash is rolled down the rows of each column x::
 
    BH(x, y) = (BH(x, y-1) - RH(x, y-1) * C^7) * C + RH(x, y+7)
 
-with RH of rows before 0 taken as 0, so that no row of the previous CTU enters a block hash. The multiplies by C and C^7 are by constants and sit in pipelined stages, not in a loop, because the state of column x is read back only 64 steps later.
+with RH of rows before 0 taken as 0, so that no row of the previous CTU enters a block hash. The hardware rolls with the equivalent form BH(x, y) = BH(x, y-1) * C - RH(x, y-1) * C^8 + RH(x, y+7), with C^8 = 0x4306E161, and splits every constant multiply into sums of at most six shifted terms, two stages a row. The multiplies by C and C^7 are by constants and sit in pipelined stages, not in a loop, because the state of column x is read back only 64 steps later.
 
 Units and pipeline
 ------------------
