@@ -367,7 +367,7 @@ A write to CTRL is sent to the core at once if no control transfer is in flight,
 Resets
 ------
 
-While the core is in reset, ``win_ready``, ``rsp_ready``, ``ins_valid``, ``req_valid`` and ``mat_valid`` are low. Counted from ``rst_n``, they are low from the fifth ``clk`` edge after it falls, and a beat offered before then may still be taken and then lost. While the fabric is in reset, ``ahb_hreadyout`` is high, ``ahb_hresp`` is low and no transfer is taken.
+While the core is in reset, ``win_ready``, ``rsp_ready``, ``ins_valid``, ``req_valid`` and ``mat_valid`` are low. Counted from ``rst_n``, they are low from the fifth ``clk`` edge after it falls, and a beat offered before then may still be taken and then lost. While ``hresetn`` is low no transfer is taken, and from the first ``hclk`` edge of the reset ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
 
 Core reset alone
 ^^^^^^^^^^^^^^^^

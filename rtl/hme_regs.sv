@@ -60,7 +60,6 @@ module hme_regs (
   logic [2:0]  ctrl;
   logic [5:0]  err;
   logic [5:0]  err_clear;
-  logic        read_shown;
   logic [31:0] read_value;
 
   // Address phase
@@ -135,10 +134,11 @@ module hme_regs (
     endcase
   end
 
-  // Response, quiet while fab_rst is asserted
-  assign read_shown = read_phase & !fab_rst;
-  assign ahb_hrdata = read_shown ? read_value : 32'd0;
-  assign ahb_hreadyout = !(error_first & !fab_rst);
-  assign ahb_hresp = (error_first | error_second) & !fab_rst;
+  // Response
+  // The outputs come from registers alone, so that hresetn has no path
+  // straight to a port. They are quiet from the first hclk edge of a reset.
+  assign ahb_hrdata = read_phase ? read_value : 32'd0;
+  assign ahb_hreadyout = !error_first;
+  assign ahb_hresp = error_first | error_second;
 
 endmodule
