@@ -46,13 +46,6 @@ PYTHON
 
 cp -r "$BUILD_DIR/synth_stages" "$work/in/stages"
 
-# Where the reference holds x (constants, reads past an end, open cases), an
-# x may take any value in the netlist; else the netlist must match it exactly.
-golden_x=free
-if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
-    golden_x=dont_care
-fi
-
 {
     echo "input_paths:"
     echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -63,7 +56,7 @@ fi
     printf "'%s', " "${libs[@]}" | sed 's/, $//'
     echo "]"
     echo "mode: replace"
-    echo "golden_x: $golden_x"
+    echo "golden_x: free"
     echo "coarse_cells: true"
     echo "clock: ['clk', 'hclk']"
     echo "control_rule: off"
