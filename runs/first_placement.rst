@@ -52,7 +52,7 @@ The first synthesis already gives about 50,000 cells at four lanes, against the 
    * - ``u_ins``
      - 392
    * - register-file wrappers
-     - 429
+     - 338
    * - others
      - 126
 
