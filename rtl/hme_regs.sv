@@ -122,7 +122,7 @@ module hme_regs (
     case (read_index)
       INDEX_ID: read_value = ID_VALUE;
       INDEX_CTRL: read_value = {29'd0, ctrl};
-      INDEX_STATUS: read_value = {29'd0, stat_core_busy, stat_core_ready, ctrl_pending | ctrl_send};
+      INDEX_STATUS: read_value = {29'd0, stat_core_busy, stat_core_ready, ctrl_pending | send_after};
       INDEX_ERR: read_value = {26'd0, err};
       INDEX_CTUS: read_value = cnt_ctus;
       INDEX_INSERTS: read_value = cnt_inserts;
