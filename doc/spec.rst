@@ -207,3 +207,53 @@ Test
 ----
 
 Every flop is a scan flop (SDFH, which has only QN, so chains invert). There are eight chains on ``clk`` and one on ``hclk``, stitched in placement order after global placement. Every clock gate is an ICG whose SE pin is ``scan_en``. A reset is needed after scan before normal use. The SRAMs are not in the chains.
+
+Pipeline
+--------
+
+A step is held in the lane rows of the staging at stage 0. The table gives where each part of a step sits, counted in cycles of an advancing pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - Staged lane rows, rotated by one sample per step so that s(x+i) sits at a fixed place
+   * - 1 to 4
+     - Addend A(x-1), the initial hash RH(0) and the row flags
+   * - 3
+     - Row-hash buffer and column-state reads issued
+   * - 5
+     - Row-hash loop register; row-hash buffer write
+   * - 6 to 14
+     - Column roll over four rows, two stages a row, and the flat flags
+   * - 15
+     - Column-state write-back; ``lk_valid`` and ``lk_end`` registers
+   * - 16
+     - Insert skid-buffer output register (``ins_valid``)
+
+The window input holds a 36-beat group buffer, and a group starts only when its four rows are complete, so the input runs at most one group ahead of the hashing. With an idle pipeline, the first insert or lookup of a group leaves about 18 cycles after the group's last beat is accepted. ``lk_end`` comes with the CTU's last step (group 17, x = 63). ``win_ready`` is a port register, so the checks before beat 0 (ENABLE and the slot) use values one cycle old, while FILTER and LOOKUP are sampled in the cycle that accepts beat 0. The advance enable is the registered AND of the insert skid buffer's room and ``lk_room``.
+
+The row-hash buffer and the column state run on the column hash's gated clock, with the step valid bits as their strobes, so that a stall holds the read data registers in the wrappers as well as the pipeline.
+
+Lookup and extension
+--------------------
+
+The request queue holds 32 requests, and ``lk_room`` stays high while at most 16 are used. A request leaves the queue only while fewer than 32 requests are outstanding. A request enters the outstanding table one cycle after it is taken, and each response beat carries the count of requests taken before it, so a request taken while a beat waits behind a skip is not outstanding for that beat. After a skip the handled beat stays in place, and up to two following beats wait in a hold pair while ``rsp_ready`` is low for one cycle. The silence count for the timeout restarts on every accepted beat and runs only while a request is outstanding.
+
+Candidate writes and count updates are registered one cycle after the keep decision, and ``ext_ready`` is registered too, so the extension always reads after the last write. Every candidate counts towards the limit of four, kept or not. The extension takes CTUs in order, reading a quad's candidate slots only up to the largest count among its four blocks. Within a CTU it sends each quad's 8x8 entries, then the quadrant's 16x16 entries, and last the 32x32 and 64x64 entries. A CTU with no candidate takes about 120 cycles from ``ext_ready`` to its marked entry, a typical one 130 to 270, and one with all 256 candidate slots full about 440, all well inside the 1,152 cycles of a CTU.
+
+Floorplan
+---------
+
+The first synthesis of the full RTL has 50,438 cells and 14,878 flops, about 8,700 um2 of standard cells after the scan flop swap, and the eight macros take 1,890 um2. At the 54% starting utilization this needs a core of about 19,700 um2, so the die is 201.96 x 100.98 um, a 2:1 rectangle, with a 1.08 um margin round the core. The outline script derives these numbers from the scan netlist's area each time it runs (run ``first_placement``).
+
+The macros stand along the north edge, flush with the top of the core. West to east they are the row-hash pair, the column-state pair and the candidate banks as two pairs. The two macros of a pair face each other across a 20 um channel, the west one mirrored (MY) so that its pin face looks east and the east one in R0 with its pins to the west, so each pin face looks at its logic. Each macro has a 2 um halo with a hard placement blockage over it.
+
+All 427 wide-interface pins are on the south edge on M5 and M7, in the hash-table manager's order from west to east: the window input, insert, request, response and match groups, each with its handshake pins first and then its data from bit 0 upwards. AHB-Lite, the clocks, the resets and scan are on the west edge on M4 and M6. Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at 21.6 um, and M8 and M9 straps at 10.8 and 21.6 um as the block's power pins.
+
+Clocks
+------
+
+``clk`` enters at the middle of the west edge and is carried by a buffered trunk to the centre of the block, where its tree is rooted. The tree builder balances every gated subtree together in one run, because gated branches built one at a time were measured at 84 ps of skew on ASAP7. The macros' clock pins sit behind the wrappers' clock gates and so hang on the register tree. Registers on port paths must reach within 44 ps (5% of the period) of the mean arrival at every corner, which a script checks right after the tree is built. ``hclk`` has a small tree of its own in the west.
