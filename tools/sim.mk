@@ -47,3 +47,29 @@ xcheck:
 		> $(SIM_BUILD)/xcheck.log 2>&1; status=$$?; \
 	grep -E '^(XCHECK|unknown)' $(SIM_BUILD)/xcheck.log; \
 	if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(SIM_BUILD)/xcheck.log; then echo "xcheck: FAIL"; exit 1; fi
+
+# Scan shift through every chain of the stitched netlist: make scan-sim
+# SCAN_NETLIST=build/hme/6_place.v. By default it takes the newest netlist
+# that the layout flow wrote after the stitch.
+SCAN_BUILD := build/scan
+SCAN_NETLIST ?= $(firstword $(shell ls -t build/hme/[6-9]_*.v build/hme/final.v 2>/dev/null))
+SCAN_CHAINS ?= build/hme/scan_chains.txt
+SCAN_CELLS := $(SCAN_BUILD)/cells/asap7_cells.v
+
+.PHONY: scan-sim
+
+$(SCAN_CELLS): tb/kit_cell_models.py
+	@mkdir -p $(@D)
+	python3 tb/kit_cell_models.py $(PLATFORM_DIR) $@
+
+scan-sim: $(SCAN_CELLS)
+	@test -f "$(SCAN_NETLIST)" || { echo "scan-sim: FAIL (no stitched netlist in build/hme)"; exit 1; }
+	@test -f $(SCAN_CHAINS) || { echo "scan-sim: FAIL ($(SCAN_CHAINS) is missing)"; exit 1; }
+	@echo "scan-sim: $(SCAN_NETLIST) with $(SCAN_CHAINS)"
+	@start=$$(date +%s); \
+	$(call simulate,hme_scan_tb,$(MACRO_MODELS) $(SCAN_NETLIST) tb/hme_scan_tb.sv,$(SCAN_CELLS)) \
+		+chains=$(SCAN_CHAINS) +scan_flops=$$(grep -cE '^ *SDF[HL]x[0-9]+_ASAP7_75t_' $(SCAN_NETLIST)) \
+		> $(SCAN_BUILD)/scan_sim.log 2>&1; status=$$?; \
+	grep -E '^(chain|FAIL|SCAN|FATAL|[0-9]+ shift)' $(SCAN_BUILD)/scan_sim.log; \
+	echo "scan-sim: $$(($$(date +%s) - start)) s"; \
+	if [ $$status -ne 0 ] || ! grep -q '^SCAN PASS' $(SCAN_BUILD)/scan_sim.log; then echo "scan-sim: FAIL"; exit 1; fi
