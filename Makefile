@@ -59,9 +59,7 @@ $(eval $(call stamp,grid,$(BUILD)/4_pins.odb flow/pdn.tcl flow/settings.tcl,$(LA
 $(BUILD)/5_pdn.odb: $(STAMPS)/grid
 	$(LAYOUT) flow/pdn.tcl > $(LOGS)/5_pdn.log 2>&1 || { tail -30 $(LOGS)/5_pdn.log; exit 1; }
 
-# POST_GLOBAL_PLACE_TCL names a script that runs right after global
-# placement, where the scan chains will be stitched by location.
-$(eval $(call stamp,place,$(BUILD)/5_pdn.odb $(FUNC_SDC) flow/place.tcl flow/libraries.tcl flow/settings.tcl $(POST_GLOBAL_PLACE_TCL),$(LAYOUT)))
+$(eval $(call stamp,place,$(BUILD)/5_pdn.odb $(FUNC_SDC) flow/place.tcl flow/scan_chains.tcl flow/libraries.tcl flow/settings.tcl,$(LAYOUT)))
 $(BUILD)/6_place.def: $(STAMPS)/place
 	rm -f $(BUILD)/6_place_timing.rpt
 	SDC_FILE=$(FUNC_SDC) $(LAYOUT) flow/place.tcl > $(LOGS)/6_place.log 2>&1 || { tail -30 $(LOGS)/6_place.log; exit 1; }

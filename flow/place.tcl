@@ -9,10 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
-# Scan stitching by location runs here once the chains are defined.
-if {[info exists ::env(POST_GLOBAL_PLACE_TCL)] && $::env(POST_GLOBAL_PLACE_TCL) ne ""} {
-    source $::env(POST_GLOBAL_PLACE_TCL)
-}
+source $::env(FLOW_DIR)/scan_chains.tcl
 
 estimate_parasitics -placement
 set report $::env(BUILD_DIR)/6_place_timing.rpt
