@@ -2,7 +2,7 @@
 
 TOP := hme
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-THREADS ?= 4
+THREADS ?= 8
 
 # RTL files come from design.json. The simulation models of the register
 # files are left out, because synthesis takes the macros from Liberty.

@@ -1,0 +1,100 @@
+# Clock insertion delay, skew and port-register arrival at both corners
+
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(CLOCK_DB)
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+if {[info exists ::env(CLOCK_EXTRACT)] && $::env(CLOCK_EXTRACT)} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+
+# Register latencies
+# The helper that the SDC sources gives each register's latency as the mean
+# of its early and late arrival, which is what the port budgets count from.
+set limits {clk 44.45 hclk 100.0}
+set report [open $::env(CLOCK_REPORT) w]
+set failed 0
+foreach {clock limit} $limits {
+    set found [::clock_arrival::sinks $clock]
+    puts $report "$clock"
+    puts $report [format "  %-6s %8s %8s %8s %8s %8s" corner sinks min mean max skew]
+    foreach corner {slow fast} {
+        set times [dict values [dict get $found $corner]]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        dict set means $clock $corner $mean
+        puts $report [format "  %-6s %8d %8.1f %8.1f %8.1f %8.1f" $corner [llength $times] $low $mean $high [expr {$high - $low}]]
+    }
+    dict set latency $clock $found
+}
+
+# Port registers
+# Registers that a port reaches, or that reach a port, through logic alone.
+# Scan ports are left out because scan_en holds them off in this mode.
+set port_registers {}
+foreach port [get_ports -quiet *] {
+    set name [get_full_name $port]
+    if {[string match scan_* $name] || $name in {clk hclk}} {
+        continue
+    }
+    if {[get_property $port direction] eq "input"} {
+        set pins [get_fanout -from $port -endpoints_only]
+    } else {
+        set pins [get_fanin -to $port -startpoints_only]
+    }
+    foreach pin $pins {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set inst [get_full_name [$pin instance]]
+        dict lappend port_registers $inst $name
+    }
+}
+
+puts $report ""
+puts $report "port registers against the mean (limit: 5% of the period)"
+puts $report [format "  %-6s %-6s %8s %10s %10s %8s" clock corner count early late limit]
+foreach {clock limit} $limits {
+    foreach corner {slow fast} {
+        set mean [dict get $means $clock $corner]
+        set count 0
+        set early 0.0
+        set late 0.0
+        set worst ""
+        dict for {pin time} [dict get $latency $clock $corner] {
+            set inst [get_full_name [$pin instance]]
+            if {![dict exists $port_registers $inst]} {
+                continue
+            }
+            incr count
+            set offset [expr {$time - $mean}]
+            if {$offset < $early} {
+                set early $offset
+            }
+            if {$offset > $late} {
+                set late $offset
+            }
+            if {abs($offset) > $limit} {
+                lappend worst [list $offset $inst [lindex [dict get $port_registers $inst] 0]]
+            }
+        }
+        puts $report [format "  %-6s %-6s %8d %10.1f %10.1f %8.1f" $clock $corner $count $early $late $limit]
+        foreach item [lrange [lsort -real -decreasing -index 0 [lmap item $worst {lreplace $item 0 0 [expr {abs([lindex $item 0])}]}]] 0 9] {
+            puts $report [format "    %8.1f  %s  (%s)" {*}$item]
+        }
+        if {[llength $worst]} {
+            incr failed
+        }
+    }
+}
+
+set verdict [expr {$failed ? "FAIL" : "PASS"}]
+puts $report ""
+puts $report "clock report: $verdict"
+close $report
+puts "clock report: $verdict"
