@@ -68,7 +68,7 @@ scan-sim: $(SCAN_CELLS)
 	@echo "scan-sim: $(SCAN_NETLIST) with $(SCAN_CHAINS)"
 	@start=$$(date +%s); \
 	$(call simulate,hme_scan_tb,$(MACRO_MODELS) $(SCAN_NETLIST) tb/hme_scan_tb.sv,$(SCAN_CELLS)) \
-		+chains=$(SCAN_CHAINS) +scan_flops=$$(grep -cE '^ *SDF[HL]x[0-9]+_ASAP7_75t_' $(SCAN_NETLIST)) \
+		--threads $(THREADS) +chains=$(SCAN_CHAINS) +scan_flops=$$(grep -cE '^ *SDF[HL]x[0-9]+_ASAP7_75t_' $(SCAN_NETLIST)) \
 		> $(SCAN_BUILD)/scan_sim.log 2>&1; status=$$?; \
 	grep -E '^(chain|FAIL|SCAN|FATAL|[0-9]+ shift)' $(SCAN_BUILD)/scan_sim.log; \
 	echo "scan-sim: $$(($$(date +%s) - start)) s"; \
