@@ -69,6 +69,12 @@ foreach {west_name east_name} $macros {
         # The macro snaps to the 48 nm pitch of its M4 pins, so it goes on the
         # highest step that keeps its top inside the core.
         set y [expr {floor(($core_top - $height) / 0.048) * 0.048}]
+        # The pin column, 12 nm inside the pin face, goes halfway between two
+        # M5 tracks (0.012 + k * 0.048). The router left about 1,900 faults
+        # with the pins on a track and 80 to 200 with them 8 to 16 nm off it.
+        set pin_x [expr {$orientation eq "MY" ? $x + $width - 0.012 : $x + 0.012}]
+        set shift [expr {fmod($pin_x - 0.036, 0.048)}]
+        set x [expr {round(($x - $shift) * 1000) / 1000.0}]
         place_macro -macro_name $name -location [list $x $y] -orientation $orientation
         [$block findInst $name] setPlacementStatus FIRM
         set x [expr {$x + $width + ($orientation eq "MY" ? $channel : $gap)}]
