@@ -13,10 +13,11 @@ export RTL_FILES
 export FUNC_SDC
 export PLATFORM_DIR
 export THREADS
+export SHIFT_SDC
 export FLOW_DIR := flow
 export BUILD_DIR := $(BUILD)
 
-.PHONY: synth scan floorplan pins grid place ci-flow equiv check-floorplan early signoff-ci ci image FORCE
+.PHONY: synth scan floorplan pins grid place cts repair groute route eco final gds ci-flow equiv check-floorplan early signoff-ci ci image clock-report vt-mix signoff signoff-run FORCE
 
 synth: $(BUILD)/synth.v
 scan: $(BUILD)/2_scan.odb
@@ -24,6 +25,13 @@ floorplan: $(BUILD)/3_floorplan.odb
 pins: $(BUILD)/4_pins.odb
 grid: $(BUILD)/5_pdn.odb
 place: $(BUILD)/6_place.def
+cts: $(BUILD)/7_cts.odb
+repair: $(BUILD)/8_repair.odb
+groute: $(BUILD)/9_groute.odb
+route: $(BUILD)/10_route.odb
+eco: $(BUILD)/11_eco.odb
+final: $(BUILD)/final.def
+gds: $(BUILD)/final.gds
 
 # Hash stamps
 # A stamp is rewritten only when the hash of its inputs and settings changes,
@@ -63,6 +71,80 @@ $(eval $(call stamp,place,$(BUILD)/5_pdn.odb $(FUNC_SDC) flow/place.tcl flow/sca
 $(BUILD)/6_place.def: $(STAMPS)/place
 	rm -f $(BUILD)/6_place_timing.rpt
 	SDC_FILE=$(FUNC_SDC) $(LAYOUT) flow/place.tcl > $(LOGS)/6_place.log 2>&1 || { tail -30 $(LOGS)/6_place.log; exit 1; }
+
+# Stages behind placement time both modes at both corners.
+TIMED := flow/libraries.tcl flow/modes.tcl flow/timing_summary.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
+run_layout = $(LAYOUT) flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 || { tail -30 $(LOGS)/$(2).log; exit 1; }
+
+# The clock report runs right behind the tree and prints PASS or FAIL.
+$(eval $(call stamp,cts,$(BUILD)/6_place.def flow/cts.tcl flow/clock_report.tcl $(TIMED),$(LAYOUT)))
+$(BUILD)/7_cts.odb: $(STAMPS)/cts
+	$(call run_layout,cts,7_cts)
+	CLOCK_DB=$@ CLOCK_REPORT=$(BUILD)/clock_report.txt $(call run_layout,clock_report,clock_report)
+	@tail -1 $(BUILD)/clock_report.txt
+
+$(eval $(call stamp,repair,$(BUILD)/7_cts.odb flow/repair.tcl $(TIMED),$(LAYOUT)))
+$(BUILD)/8_repair.odb: $(STAMPS)/repair
+	$(call run_layout,repair,8_repair)
+	@grep '^timing ' $(LOGS)/8_repair.log
+
+$(eval $(call stamp,groute,$(BUILD)/8_repair.odb flow/groute.tcl $(TIMED),$(LAYOUT)))
+$(BUILD)/9_groute.odb: $(STAMPS)/groute
+	$(call run_layout,groute,9_groute)
+	@grep -E '^timing |overflow' $(LOGS)/9_groute.log | tail -12
+
+$(eval $(call stamp,route,$(BUILD)/9_groute.odb flow/route.tcl $(TIMED),$(LAYOUT)))
+$(BUILD)/10_route.odb: $(STAMPS)/route
+	$(call run_layout,route,10_route)
+
+$(eval $(call stamp,eco,$(BUILD)/10_route.odb flow/eco.tcl $(TIMED),$(LAYOUT)))
+$(BUILD)/11_eco.odb: $(STAMPS)/eco
+	$(call run_layout,eco,11_eco)
+	@grep -E '^(timing |setup misses|before|after)' $(LOGS)/11_eco.log
+
+$(eval $(call stamp,final,$(BUILD)/11_eco.odb flow/fill.tcl flow/libraries.tcl flow/settings.tcl,$(LAYOUT)))
+$(BUILD)/final.def: $(STAMPS)/final
+	$(call run_layout,fill,12_final)
+
+# GDS by KLayout from the DEF and the kit's cell layouts. The register files
+# have no layout and stay empty.
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(eval $(call stamp,gds,$(BUILD)/final.def flow/gds.py,$(KIT_LEFS) $(KIT_GDS)))
+$(BUILD)/final.gds: $(STAMPS)/gds
+	klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd out_file=$@ -rd platform=$(PLATFORM_DIR) \
+		-rd lef_files="$(KIT_LEFS)" -rd gds_files="$(KIT_GDS)" -rd allow_empty='fakeregfile_.*' \
+		> $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@tail -1 $(LOGS)/gds.log
+
+# Reports on any layout: make vt-mix LAYOUT_FILE=build/hme/8_repair.odb
+LAYOUT_FILE ?= $(BUILD)/final.def
+vt-mix:
+	@case "$(LAYOUT_FILE)" in \
+	*.odb) DB_FILE=$(LAYOUT_FILE) DEF_FILE=$(BUILD)/vt_mix.def $(LAYOUT) flow/write_def.tcl > $(LOGS)/vt_mix.log 2>&1 || exit 1; \
+		python3 flow/vt_mix.py $(BUILD)/vt_mix.def ;; \
+	*) python3 flow/vt_mix.py $(LAYOUT_FILE) ;; \
+	esac
+
+clock-report:
+	CLOCK_DB=$(BUILD)/final.odb CLOCK_EXTRACT=1 CLOCK_REPORT=$(BUILD)/clock_report_final.txt $(call run_layout,clock_report,clock_report_final)
+	@cat $(BUILD)/clock_report_final.txt
+
+# Whole sign-off from a clean checkout, then the project's own checks. It
+# runs outside CI, one at a time on this machine.
+SIGNOFF_PARTS := signoff-run scan-sim xcheck clock-report check-floorplan vt-mix
+signoff: gds
+	@passed=0; failed=0; \
+	for part in $(SIGNOFF_PARTS); do \
+		echo "== $$part"; \
+		if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$part failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run:
+	signoff run signoff/hme.toml --out build/signoff/hme
 
 # Checks
 ci-flow: $(BUILD)/6_place.def

@@ -81,7 +81,7 @@ def main():
     check("outline", abs(ratio - settings["aspect_ratio"]) < 0.01, f"{die_width:.2f} x {die_height:.2f} um, {ratio:.3f}:1")
 
     macros = [item for item in components if item[1] in settings["macro_masters"]]
-    cells = [item for item in components if item[1] not in settings["macro_masters"] and not item[1].startswith("TAPCELL")]
+    cells = [item for item in components if item[1] not in settings["macro_masters"] and not re.match(r"(TAPCELL|FILLER|DECAP)", item[1])]
     unknown = sorted({item[1] for item in components if item[1] not in sizes})
     check("cell views", not unknown, f"{len(unknown)} masters without a LEF size {unknown[:5]}")
     cell_area = sum(sizes[item[1]][0] * sizes[item[1]][1] for item in cells if item[1] in sizes)
