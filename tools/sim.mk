@@ -10,7 +10,7 @@ CLK_PERIOD_NS := $(call design_field,d["clocks"][0]["period_ns"])
 
 # Model of the kit's clock gate for the two-state build. The kit's own cell
 # model is built from primitives that the two-state build does not take.
-ICG_MODEL ?= $(SIM_BUILD)/icg_model.sv
+ICG_MODEL ?= sim/icg_model.sv
 
 .PHONY: bench bench-run xcheck
 
