@@ -144,7 +144,7 @@ signoff: gds
 	test $$failed -eq 0
 
 signoff-run:
-	signoff run signoff/hme.toml --out build/signoff/hme
+	signoff run signoff/hme.toml --out build/signoff/hme --record
 
 # Checks
 ci-flow: $(BUILD)/6_place.def

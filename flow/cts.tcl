@@ -45,7 +45,7 @@ for {set stage 0} {$stage < $trunk_stages} {incr stage} {
     set fraction [expr {($stage + 0.5) / $trunk_stages}]
     set x [expr {round([$core xMin] + $fraction * ($centre_x - [$core xMin]))}]
     set y [expr {round($pin_y + $fraction * ($centre_y - $pin_y))}]
-    set buffer [odb::dbInst_create $block $trunk_master clk_trunk_$stage]
+    set buffer [odb::dbInst_create $block $trunk_master clk_trunk_buffer_$stage]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input_net
@@ -68,7 +68,7 @@ foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 for {set stage 0} {$stage < $trunk_stages} {incr stage} {
-    set_dont_touch [get_cells clk_trunk_$stage]
+    set_dont_touch [get_cells clk_trunk_buffer_$stage]
 }
 foreach net $trunk_nets {
     set_dont_touch [get_nets [$net getName]]

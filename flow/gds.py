@@ -11,14 +11,16 @@ platform = Path(platform)
 allowed_empty = re.compile(allow_empty)
 
 # DEF and LEF
-# Cells come in as ghost cells (no LEF shapes), so that the kit's GDS fills
-# them and the stream holds each cell once, placed as an instance.
+# Every cell comes in as a ghost cell without its LEF shapes, so the kit's
+# GDS fills it and each cell is streamed once, placed as an instance. The
+# register files have no layout and stay empty. Their LEF pins, drawn in,
+# broke the deck's M4 width and spacing rules at every pin.
 technology = pya.Technology()
 technology.load(str(platform / "KLayout" / "asap7.lyt"))
 options = technology.load_layout_options
 config = options.lefdef_config
 config.lef_files = [str(path) for path in lef_files.split()]
-config.macro_resolution_mode = 1
+config.macro_resolution_mode = 2
 
 layout = pya.Layout()
 layout.read(def_file, options)

@@ -9,7 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # A quarter of each layer's capacity is kept back for the detailed router.
 set_global_routing_layer_adjustment $signal_layers 0.25
 
-global_route -congestion_report_file $::env(BUILD_DIR)/9_congestion.rpt
+global_route -verbose -congestion_report_file $::env(BUILD_DIR)/9_congestion.rpt
 estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/timing_summary.tcl
 
