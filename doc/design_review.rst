@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before any design work, and again
      - CTU 0 waits on a late response while flat CTUs 1 to 3 run on. They send nothing, so no skid buffer fills, and CTU 2 reaches the candidate slot that CTU 0 still holds.
      - serious
      - A CTU holds its slot from beat 0 until its marked entry has been sent, and beat 0 of a CTU waits for its slot.
-     - ``flat_stall``: a late response and a 5,000-cycle match-stream stall with flat CTUs behind.
+     - ``flat_stall``: a late response and a 5,000-cycle match-stream stall with flat CTUs behind, then a sweep that retires a CTU's last request at twelve offsets around the next CTU's last step.
    * - R14
      - After a core reset alone, an old response for tag 0 arrives and retires a new request with the same tag.
      - serious
