@@ -1,3 +1,5 @@
 run,stage,setup_wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,commit,record
 first_placement,global placement,56.5,0.0,-7.9,0.099,,10917,52828,9cbd618,first_placement.rst
 placement_2b39582,global placement,47.1,0.0,-6.6,0.099,,10873,52173,2b39582,
+first_signoff_077f0a7,sign-off,25.3,0.0,4.1,,128,11131,55607,077f0a7,first_signoff.rst
+first_signoff_b001d34,sign-off,25.3,0.0,4.1,0,0,11131,55607,b001d34,first_signoff.rst
