@@ -257,3 +257,8 @@ Clocks
 ------
 
 ``clk`` enters at the middle of the west edge and is carried by a buffered trunk to the centre of the block, where its tree is rooted. The tree builder balances every gated subtree together in one run, because gated branches built one at a time were measured at 84 ps of skew on ASAP7. The macros' clock pins sit behind the wrappers' clock gates and so hang on the register tree. Registers on port paths must reach within 44 ps (5% of the period) of the mean arrival at every corner, which a script checks right after the tree is built. ``hclk`` has a small tree of its own in the west.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b001d34, the first that passed the testbench, coverage, the mutant bars, the scan shift simulation and a whole routed sign-off run in both modes. The outline that 54% gives from its synthesis (49,798 cells, about 8,700 um2 after the scan flop swap, with 1,890 um2 of macros) is fixed: a die of 201.96 x 100.98 um (20,394 um2) around a core of 199.80 x 98.82 um. From here on an RTL change needs a reason from a sign-off report, a review finding or a failing test.
