@@ -261,4 +261,4 @@ Clocks
 RTL freeze
 ----------
 
-The RTL is frozen at commit b001d34, the first that passed the testbench, coverage, the mutant bars, the scan shift simulation and a whole routed sign-off run in both modes. The outline that 54% gives from its synthesis (49,798 cells, about 8,700 um2 after the scan flop swap, with 1,890 um2 of macros) is fixed: a die of 201.96 x 100.98 um (20,394 um2) around a core of 199.80 x 98.82 um. From here on an RTL change needs a reason from a sign-off report, a review finding or a failing test.
+The RTL is frozen as it stands since commit 186790f. That RTL passes the testbench, coverage, the mutant bars and the scan shift simulation, and the whole routed sign-off runs from commit b001d34 on were made on it. The outline that 54% gives from its synthesis (49,798 cells, about 8,700 um2 after the scan flop swap, with 1,890 um2 of macros) is fixed: a die of 201.96 x 100.98 um (20,394 um2) around a core of 199.80 x 98.82 um. From here on an RTL change needs a reason from a sign-off report, a review finding or a failing test.
