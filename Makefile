@@ -17,7 +17,7 @@ export SHIFT_SDC
 export FLOW_DIR := flow
 export BUILD_DIR := $(BUILD)
 
-.PHONY: synth scan floorplan pins grid place cts repair groute route eco final gds ci-flow equiv check-floorplan early signoff-ci ci image clock-report vt-mix signoff signoff-run FORCE
+.PHONY: synth scan floorplan pins grid place cts repair groute route eco final gds ci-flow equiv check-floorplan early signoff-ci ci image image-routed clock-report vt-mix signoff signoff-run FORCE
 
 synth: $(BUILD)/synth.v
 scan: $(BUILD)/2_scan.odb
@@ -167,6 +167,10 @@ signoff-ci:
 image: doc/hme_placed.png
 doc/hme_placed.png: $(BUILD)/6_place.def flow/image.tcl
 	IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(LOGS)/image.log 2>&1
+
+image-routed: runs/hme_routed.png
+runs/hme_routed.png: $(BUILD)/final.def flow/image_routed.tcl
+	IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image_routed.tcl > $(LOGS)/image_routed.log 2>&1
 
 CI_PARTS := signoff-ci ci-flow early equiv check-floorplan xcheck
 ci:

@@ -108,7 +108,8 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
 lappend chains [band_order $hclk_flops]
 
 # A chain may not end on the first stage of a synchronizer, whose output
-# would then reach a port, so such a flop trades places with its neighbour.
+# would then reach a port, so the last flop that is no such stage moves to
+# the end of its chain.
 proc is_sync_first_stage {inst} {
     string match {*sync*.meta*} [$inst getName]
 }

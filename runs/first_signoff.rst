@@ -78,7 +78,7 @@ Results
      - 2.9%, 6.7%, 90.4%
      - 2.9%, 6.7%, 90.4%
 
-Global routing ended with no overflow on M2 to M7 and 17% of the tracks used. The routed-database ECO found 126 hold misses at the fast corner on extracted wires (worst -14.1 ps), repaired them and rerouted incrementally with no router fault left. The project's own checks passed: the scan shift simulation through all nine chains on the final netlist, the four-state check, the clock report on the extracted final database (port registers within 8.1 ps of the mean, against 44.45 ps), the floorplan check and the Vt mix.
+Global routing ended with no overflow on M2 to M7 and 17% of the tracks used. ``hme_routed.png`` shows the routed layout of the second run (``make image-routed`` at b001d34), with the supply straps left out. The routed-database ECO found 126 hold misses at the fast corner on extracted wires (worst -14.1 ps), repaired them and rerouted incrementally with no router fault left. The project's own checks passed: the scan shift simulation through all nine chains on the final netlist, the four-state check, the clock report on the extracted final database (port registers within 8.1 ps of the mean, against 44.45 ps), the floorplan check and the Vt mix.
 
 What is left
 ------------
