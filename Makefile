@@ -76,15 +76,18 @@ $(BUILD)/6_place.def: $(STAMPS)/place
 TIMED := flow/libraries.tcl flow/modes.tcl flow/timing_summary.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
 run_layout = $(LAYOUT) flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 || { tail -30 $(LOGS)/$(2).log; exit 1; }
 
-# The clock report runs right behind the tree and prints PASS or FAIL.
-$(eval $(call stamp,cts,$(BUILD)/6_place.def flow/cts.tcl flow/clock_report.tcl $(TIMED),$(LAYOUT)))
+$(eval $(call stamp,cts,$(BUILD)/6_place.def flow/cts.tcl $(TIMED),$(LAYOUT)))
 $(BUILD)/7_cts.odb: $(STAMPS)/cts
 	$(call run_layout,cts,7_cts)
-	CLOCK_DB=$@ CLOCK_REPORT=$(BUILD)/clock_report.txt $(call run_layout,clock_report,clock_report)
-	@tail -1 $(BUILD)/clock_report.txt
+
+# The clock report runs right behind the tree and prints PASS or FAIL. Repair
+# waits for it but is not redone when only the report changes.
+$(BUILD)/clock_report.txt: $(BUILD)/7_cts.odb flow/clock_report.tcl
+	CLOCK_DB=$< CLOCK_REPORT=$@ $(call run_layout,clock_report,clock_report)
+	@tail -1 $@
 
 $(eval $(call stamp,repair,$(BUILD)/7_cts.odb flow/repair.tcl $(TIMED),$(LAYOUT)))
-$(BUILD)/8_repair.odb: $(STAMPS)/repair
+$(BUILD)/8_repair.odb: $(STAMPS)/repair | $(BUILD)/clock_report.txt
 	$(call run_layout,repair,8_repair)
 	@grep '^timing ' $(LOGS)/8_repair.log
 

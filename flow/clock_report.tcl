@@ -37,6 +37,7 @@ foreach {clock limit} $limits {
 # Registers that a port reaches, or that reach a port, through logic alone.
 # Scan ports are left out because scan_en holds them off in this mode.
 set port_registers {}
+set offsets {}
 foreach port [get_ports -quiet *] {
     set name [get_full_name $port]
     if {[string match scan_* $name] || $name in {clk hclk}} {
@@ -73,6 +74,7 @@ foreach {clock limit} $limits {
             }
             incr count
             set offset [expr {$time - $mean}]
+            dict set offsets $clock $inst $corner $offset
             if {$offset < $early} {
                 set early $offset
             }
@@ -90,6 +92,17 @@ foreach {clock limit} $limits {
         if {[llength $worst]} {
             incr failed
         }
+    }
+}
+
+# Every port register, with its first port
+puts $report ""
+puts $report [format "  %-6s %10s %10s  %s" clock slow fast "register (port)"]
+foreach clock [dict keys $limits] {
+    foreach inst [lsort -dictionary [dict keys [dict get $offsets $clock]]] {
+        set times [dict get $offsets $clock $inst]
+        puts $report [format "  %-6s %10.1f %10.1f  %s (%s)" $clock [dict get $times slow] [dict get $times fast] \
+            $inst [lindex [dict get $port_registers $inst] 0]]
     }
 }
 
