@@ -1,5 +1,4 @@
-# Clock trees: a buffered clk trunk from the west pin to the block centre,
-# then one balanced tree from there over every gated branch
+# clk trunk and clock trees
 
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(BUILD_DIR)/6_place.odb

@@ -1,4 +1,4 @@
-# Routed-database ECO: the last setup and hold misses on extracted wires
+# ECO on the routed database
 
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(BUILD_DIR)/10_route.odb

@@ -1,5 +1,6 @@
-# Both modes at both corners: func keeps the corner scenes, shift gets its own
+# Both modes at both corners
 
+# The func mode keeps the two corner scenes, and shift gets two of its own.
 read_sdc -mode func $::env(FUNC_SDC)
 read_sdc -mode shift $::env(SHIFT_SDC)
 foreach corner $corner_names {

@@ -1,4 +1,4 @@
-# Worst setup and hold slack and total negative slack of each scene
+# Worst setup and hold slack of each scene
 
 set summary {}
 foreach scene [lmap scene [sta::scenes] {$scene name}] {
