@@ -146,8 +146,11 @@ signoff: gds
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# make signoff RECORD=--record writes the run's figures to runs/signoff.csv,
+# which later runs are held to.
+RECORD ?=
 signoff-run:
-	signoff run signoff/hme.toml --out build/signoff/hme --record
+	signoff run signoff/hme.toml --out build/signoff/hme $(RECORD)
 
 # Checks
 ci-flow: $(BUILD)/6_place.def
