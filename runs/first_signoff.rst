@@ -1,7 +1,7 @@
 First routed build and whole sign-off
 =====================================
 
-This is the first build of hme through scan stitching, the clock trees, repair, routing, the routed-database ECO, fill and GDS, and the first two whole sign-off runs on it (``make signoff``, both modes at the SS, TT and FF corners). The first run was made at commit 077f0a7 and the second at b001d34, after two faults that the first run found were mended. Excerpts of both reports are in ``first_signoff_report.txt``, and ``signoff.csv`` holds the figures that the second run recorded (written by ``make signoff``).
+This is the first build of hme through scan stitching, the clock trees, repair, routing, the routed-database ECO, fill and GDS, and the first three whole sign-off runs on it (``make signoff``, both modes at the SS, TT and FF corners). The first run was made at commit 077f0a7 and the second at b001d34, after two faults that the first run found were mended. The third, at d3eb987, read the same DEF and GDS (equal SHA-256) with the sign-off configuration's new crossing, structure and retimed entries, and passed. Excerpts of both reports are in ``first_signoff_report.txt``, and ``signoff.csv`` holds the figures that the second run recorded (written by ``make signoff``).
 
 Route at the register-file pins
 -------------------------------
@@ -37,7 +37,7 @@ Results
      - b001d34
    * - Verdict
      - FAIL, 11 checks
-     - FAIL, 3 checks
+     - FAIL, 3 checks (PASS at d3eb987)
    * - Worst setup slack (func, SS)
      - 25.3 ps
      - 25.3 ps
@@ -83,10 +83,10 @@ Global routing ended with no overflow on M2 to M7 and 17% of the tracks used. ``
 What is left
 ------------
 
-The second run fails only on the design's own configuration, and each item stands in ``signoff/pending``:
+The second run failed only on the design's own configuration: 68 registers of ``u_extend`` whose ``equal`` array synthesis names by a flattened index, 30 constant outputs and 36 unread inputs that the interface defines as 0 or ignores, and the handshakes of ``u_cdc`` and the core reset synchronizer, which had no ``[[crossing]]`` entries. With those entries listed, the third run gave SIGNOFF PASS with 29 checks passed, record included::
 
-- rtl: 68 registers of ``u_extend``, where synthesis names the ``equal`` array by a flattened index and the check leaves 48 registers unpaired. The equivalence job proves the placed netlist equal to the RTL.
-- structure: 30 constant outputs and 36 unread inputs, all bits that the interface defines as 0 or ignores.
-- crossings: the handshakes of ``u_cdc`` and the core reset synchronizer have no ``[[crossing]]`` entries yet, in either mode.
+    PASS  rtl          7 of 7 items passed, 1456 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS hme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The IR drop was judged with the supply fed over all M9 straps, as no bump plan is given, so it is likely low. Hold at the fast corner has only 4 ps in hand. The paths through the register files rest on their typical-only views, so they are estimates.
+The IR drop was judged with the supply fed over all M9 straps, as no bump plan is given, so it is likely low. Hold at the fast corner has only 4 ps in hand. The paths through the register files rest on their typical-only views, so they are estimates. The Vt mix already meets the recovery target, so the leakage recovery ECO is not run yet.

@@ -3,3 +3,4 @@ first_placement,global placement,56.5,0.0,-7.9,0.099,,10917,52828,9cbd618,first_
 placement_2b39582,global placement,47.1,0.0,-6.6,0.099,,10873,52173,2b39582,
 first_signoff_077f0a7,sign-off,25.3,0.0,4.1,,128,11131,55607,077f0a7,first_signoff.rst
 first_signoff_b001d34,sign-off,25.3,0.0,4.1,0,0,11131,55607,b001d34,first_signoff.rst
+first_signoff_d3eb987,sign-off,25.3,0.0,4.1,0,0,11131,55607,d3eb987,first_signoff.rst
