@@ -167,7 +167,7 @@ early: $(BUILD)/6_place.def
 	signoff run signoff/hme.toml --early $(BUILD)/6_place.def --out build/signoff-early
 
 signoff-ci:
-	signoff run signoff/hme.toml --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run signoff/hme.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
 # Layout picture, drawn by OpenROAD because the layout tool draws none
 image: doc/hme_placed.png
@@ -178,7 +178,7 @@ image-routed: runs/hme_routed.png
 runs/hme_routed.png: $(BUILD)/final.def flow/image_routed.tcl
 	IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image_routed.tcl > $(LOGS)/image_routed.log 2>&1
 
-CI_PARTS := signoff-ci ci-flow early equiv check-floorplan xcheck
+CI_PARTS := signoff-ci ci-flow early equiv scan-sim check-floorplan xcheck
 ci:
 	@passed=0; failed=0; \
 	for part in $(CI_PARTS); do \
