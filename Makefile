@@ -133,18 +133,23 @@ clock-report:
 	CLOCK_DB=$(BUILD)/final.odb CLOCK_EXTRACT=1 CLOCK_REPORT=$(BUILD)/clock_report_final.txt $(call run_layout,clock_report,clock_report_final)
 	@cat $(BUILD)/clock_report_final.txt
 
-# Whole sign-off from a clean checkout, then the project's own checks. It
-# runs outside CI, one at a time on this machine.
-SIGNOFF_PARTS := signoff-run scan-sim xcheck clock-report check-floorplan vt-mix
-signoff: gds
+# Runs each part, whatever the others give, and ends with the pass and fail count
+define run_parts
 	@passed=0; failed=0; \
-	for part in $(SIGNOFF_PARTS); do \
+	for part in $(1); do \
 		echo "== $$part"; \
 		if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "== $$part failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+# Whole sign-off from a clean checkout, then the project's own checks. It
+# runs outside CI, one at a time on this machine.
+SIGNOFF_PARTS := signoff-run scan-sim xcheck clock-report check-floorplan vt-mix
+signoff: gds
+	$(call run_parts,$(SIGNOFF_PARTS))
 
 # make signoff RECORD=--record writes the run's figures to runs/signoff.csv,
 # which later runs are held to.
@@ -180,13 +185,6 @@ runs/hme_routed.png: $(BUILD)/final.def flow/image_routed.tcl
 
 CI_PARTS := signoff-ci ci-flow early equiv scan-sim check-floorplan xcheck
 ci:
-	@passed=0; failed=0; \
-	for part in $(CI_PARTS); do \
-		echo "== $$part"; \
-		if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "== $$part failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_parts,$(CI_PARTS))
 
 FORCE:
