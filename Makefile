@@ -100,7 +100,7 @@ $(eval $(call stamp,route,$(BUILD)/9_groute.odb flow/route.tcl $(TIMED),$(LAYOUT
 $(BUILD)/10_route.odb: $(STAMPS)/route
 	$(call run_layout,route,10_route)
 
-$(eval $(call stamp,eco,$(BUILD)/10_route.odb flow/eco.tcl $(TIMED),$(LAYOUT)))
+$(eval $(call stamp,eco,$(BUILD)/10_route.odb flow/eco.tcl flow/parasitics.tcl $(TIMED),$(LAYOUT)))
 $(BUILD)/11_eco.odb: $(STAMPS)/eco
 	$(call run_layout,eco,11_eco)
 	@grep -E '^(timing |setup misses|before|after)' $(LOGS)/11_eco.log

@@ -7,7 +7,8 @@ read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 if {[info exists ::env(CLOCK_EXTRACT)] && $::env(CLOCK_EXTRACT)} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    source $::env(FLOW_DIR)/parasitics.tcl
+    read_routed_parasitics $::env(CLOCK_REPORT).spef
 } else {
     estimate_parasitics -placement
 }

@@ -6,9 +6,9 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/modes.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+source $::env(FLOW_DIR)/parasitics.tcl
 
-extract_parasitics -ext_model_file $rules
+read_routed_parasitics $::env(BUILD_DIR)/10_route.spef
 puts "before the ECO"
 source $::env(FLOW_DIR)/timing_summary.tcl
 
@@ -24,7 +24,7 @@ if {$setup_misses || $hold_misses} {
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $::env(BUILD_DIR)/11_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-    extract_parasitics -ext_model_file $rules
+    read_routed_parasitics $::env(BUILD_DIR)/11_eco.spef
     puts "after the ECO"
     source $::env(FLOW_DIR)/timing_summary.tcl
 }
