@@ -17,7 +17,7 @@ export SHIFT_SDC
 export FLOW_DIR := flow
 export BUILD_DIR := $(BUILD)
 
-.PHONY: synth scan floorplan pins grid place cts repair groute route eco final gds ci-flow equiv check-floorplan early signoff-ci ci image image-routed clock-report vt-mix signoff signoff-run FORCE
+.PHONY: synth scan floorplan pins grid place cts repair groute route eco final gds recovery ci-flow equiv check-floorplan early signoff-ci ci image image-routed clock-report vt-mix signoff signoff-run recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix FORCE
 
 synth: $(BUILD)/synth.v
 scan: $(BUILD)/2_scan.odb
@@ -114,11 +114,28 @@ $(BUILD)/final.def: $(STAMPS)/final
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 $(eval $(call stamp,gds,$(BUILD)/final.def flow/gds.py,$(KIT_LEFS) $(KIT_GDS)))
+write_gds = klayout -zz -r flow/gds.py -rd def_file=$(1) -rd out_file=$(2) -rd platform=$(PLATFORM_DIR) \
+	-rd lef_files="$(KIT_LEFS)" -rd gds_files="$(KIT_GDS)" -rd allow_empty='fakeregfile_.*' \
+	> $(3) 2>&1 || { tail -20 $(3); exit 1; }; tail -1 $(3)
 $(BUILD)/final.gds: $(STAMPS)/gds
-	klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd out_file=$@ -rd platform=$(PLATFORM_DIR) \
-		-rd lef_files="$(KIT_LEFS)" -rd gds_files="$(KIT_GDS)" -rd allow_empty='fakeregfile_.*' \
-		> $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
-	@tail -1 $(LOGS)/gds.log
+	@$(call write_gds,$(BUILD)/final.def,$@,$(LOGS)/gds.log)
+
+# Leakage recovery
+# An ECO on the closed database: Vt swaps of cells off the clock network, in
+# slack order, with no cell moved and no wire changed. It writes a database
+# of its own, so the closed design stays as make builds it.
+RECOVERY := build/hme_recovery
+recovery: $(RECOVERY)/final.gds
+
+$(eval $(call stamp,recovery,$(BUILD)/final.def eco/recovery.tcl flow/parasitics.tcl $(TIMED),$(LAYOUT)))
+$(RECOVERY)/final.def: $(STAMPS)/recovery
+	@mkdir -p $(RECOVERY)/logs
+	RECOVERY_START=$(BUILD)/final.odb RECOVERY_DIR=$(RECOVERY) $(LAYOUT) eco/recovery.tcl > $(RECOVERY)/logs/recovery.log 2>&1 || { tail -30 $(RECOVERY)/logs/recovery.log; exit 1; }
+	@grep -E '^(pass|clock pins|FAIL)' $(RECOVERY)/logs/recovery.log
+
+$(eval $(call stamp,recovery_gds,$(RECOVERY)/final.def flow/gds.py,$(KIT_LEFS) $(KIT_GDS)))
+$(RECOVERY)/final.gds: $(STAMPS)/recovery_gds
+	@$(call write_gds,$(RECOVERY)/final.def,$@,$(RECOVERY)/logs/gds.log)
 
 # Reports on any layout: make vt-mix LAYOUT_FILE=build/hme/8_repair.odb
 LAYOUT_FILE ?= $(BUILD)/final.def
@@ -129,9 +146,11 @@ vt-mix:
 	*) python3 flow/vt_mix.py $(LAYOUT_FILE) ;; \
 	esac
 
+FINAL_DIR ?= $(BUILD)
 clock-report:
-	CLOCK_DB=$(BUILD)/final.odb CLOCK_EXTRACT=1 CLOCK_REPORT=$(BUILD)/clock_report_final.txt $(call run_layout,clock_report,clock_report_final)
-	@cat $(BUILD)/clock_report_final.txt
+	CLOCK_DB=$(FINAL_DIR)/final.odb CLOCK_EXTRACT=1 CLOCK_REPORT=$(FINAL_DIR)/clock_report_final.txt $(LAYOUT) flow/clock_report.tcl \
+		> $(FINAL_DIR)/clock_report_final.log 2>&1 || { tail -30 $(FINAL_DIR)/clock_report_final.log; exit 1; }
+	@cat $(FINAL_DIR)/clock_report_final.txt
 
 # Runs each part, whatever the others give, and ends with the pass and fail count
 define run_parts
@@ -147,8 +166,9 @@ endef
 
 # Whole sign-off from a clean checkout, then the project's own checks. It
 # runs outside CI, one at a time on this machine.
-SIGNOFF_PARTS := signoff-run scan-sim xcheck clock-report check-floorplan vt-mix
-signoff: gds
+SIGNOFF_PARTS := signoff-run scan-sim xcheck clock-report check-floorplan vt-mix \
+	recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix
+signoff: gds recovery
 	$(call run_parts,$(SIGNOFF_PARTS))
 
 # make signoff RECORD=--record writes the run's figures to runs/signoff.csv,
@@ -156,6 +176,18 @@ signoff: gds
 RECORD ?=
 signoff-run:
 	signoff run signoff/hme.toml --out build/signoff/hme $(RECORD)
+
+recovery-run:
+	signoff run signoff/hme_recovery.toml --out build/signoff/hme_recovery $(RECORD)
+
+recovery-scan-sim:
+	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(RECOVERY)/final.v
+
+recovery-clock-report:
+	@$(MAKE) --no-print-directory clock-report FINAL_DIR=$(RECOVERY)
+
+recovery-vt-mix:
+	@$(MAKE) --no-print-directory vt-mix LAYOUT_FILE=$(RECOVERY)/final.def
 
 # Checks
 ci-flow: $(BUILD)/6_place.def
