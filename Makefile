@@ -17,7 +17,7 @@ export SHIFT_SDC
 export FLOW_DIR := flow
 export BUILD_DIR := $(BUILD)
 
-.PHONY: synth scan floorplan pins grid place cts repair groute route eco final gds recovery ci-flow equiv check-floorplan early signoff-ci ci image image-routed clock-report vt-mix signoff signoff-run recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix FORCE
+.PHONY: synth scan floorplan pins grid place cts repair groute route eco final gds recovery handoff ci-flow equiv check-floorplan early signoff-ci ci image image-routed clock-report vt-mix signoff signoff-run recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix FORCE
 
 synth: $(BUILD)/synth.v
 scan: $(BUILD)/2_scan.odb
@@ -136,6 +136,26 @@ $(RECOVERY)/final.def: $(STAMPS)/recovery
 $(eval $(call stamp,recovery_gds,$(RECOVERY)/final.def flow/gds.py,$(KIT_LEFS) $(KIT_GDS)))
 $(RECOVERY)/final.gds: $(STAMPS)/recovery_gds
 	@$(call write_gds,$(RECOVERY)/final.def,$@,$(RECOVERY)/logs/gds.log)
+
+# Hand-off views for chip integration, from the recovered database. The
+# timing views take a copy of the functional SDC without its port drivers,
+# because a driving cell on the clock port is counted into every arc of the
+# model. Each corner's view is written in a session of its own.
+HANDOFF := build/handoff
+SDC_NOTE := \# The port budgets call at_mean_arrival, so /opt/signoff/sdc.tcl must be on the integrator's path.
+handoff_view = HANDOFF_DB=$(RECOVERY)/final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$(1) HANDOFF_LAYOUT=$(2) \
+	$(LAYOUT) flow/handoff.tcl > $(HANDOFF)/logs/$(1).log 2>&1 || { tail -30 $(HANDOFF)/logs/$(1).log; exit 1; }
+handoff: $(RECOVERY)/final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/logs
+	cp $(RECOVERY)/final.gds $(HANDOFF)/hme.gds
+	{ echo "$(SDC_NOTE)"; cat $(FUNC_SDC); } > $(HANDOFF)/hme_func.sdc
+	{ echo "$(SDC_NOTE)"; cat $(SHIFT_SDC); } > $(HANDOFF)/hme_shift.sdc
+	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(HANDOFF)/views_func.sdc
+	$(call handoff_view,SS,1)
+	$(call handoff_view,TT,0)
+	$(call handoff_view,FF,0)
+	@ls -l $(HANDOFF)/hme*
 
 # Reports on any layout: make vt-mix LAYOUT_FILE=build/hme/8_repair.odb
 LAYOUT_FILE ?= $(BUILD)/final.def

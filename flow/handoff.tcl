@@ -1,0 +1,42 @@
+# Hand-off views of the routed hme, one corner a session
+
+source $::env(FLOW_DIR)/settings.tcl
+set kit $::env(PLATFORM_DIR)
+set corner $::env(HANDOFF_CORNER)
+set out $::env(HANDOFF_DIR)
+
+# Liberty of this corner alone
+# A session with several corners loaded gives every timing view the slow
+# clock-to-output, so each corner's view is written in a session of its own.
+foreach vt $cell_vts {
+    read_liberty $kit/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $kit/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $kit/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $kit/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach macro $macro_masters {
+    read_liberty $kit/lib/NLDM/$macro.lib
+}
+
+read_db $::env(HANDOFF_DB)
+
+# Layout views
+# The platform's extraction rules hold one RC model, so the first session
+# writes a single SPEF and every corner reads it back.
+if {$::env(HANDOFF_LAYOUT)} {
+    write_def $out/hme.def
+    write_verilog $out/hme.v
+    write_abstract_lef -bloat_occupied_layers $out/hme.lef
+    set_layer_rc -layer M8 -resistance $m8_resistance
+    set_layer_rc -layer M9 -resistance $m9_resistance
+    source $::env(FLOW_DIR)/parasitics.tcl
+    read_routed_parasitics $out/hme.spef
+} else {
+    read_spef $out/hme.spef
+}
+
+# Timing view
+set ::clock_tree_built 1
+read_sdc $out/views_func.sdc
+write_timing_model -library_name hme_$corner $out/hme_$corner.lib
