@@ -60,8 +60,8 @@ The plan was reviewed against the requirements before any design work, and again
    * - R10
      - Leakage recovery can swap clock-tree cells and move the port registers' arrival by 73 ps.
      - serious
-     - Clock-network cells are never swapped, and each batch rechecks arrival and clock slew.
-     - The recovery script's list of swappable cells, and the recovery ECO's own sign-off run.
+     - Clock buffers, clock inverters and clock gates are never swapped, and the recovery checks every register's clock arrival, slew and load after its passes.
+     - The recovery script's list of swappable cells, its clock-pin check (which fails when clock cells are let in), the clock report on the recovered layout and the recovery ECO's own sign-off run.
    * - R11
      - With B = 257 two reorderings of a row hash alike.
      - minor

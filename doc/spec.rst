@@ -258,6 +258,15 @@ Clocks
 
 ``clk`` enters at the middle of the west edge and is carried by a buffered trunk to the centre of the block, where its tree is rooted. The tree builder balances every gated subtree together in one run, because gated branches built one at a time were measured at 84 ps of skew on ASAP7. The macros' clock pins sit behind the wrappers' clock gates and so hang on the register tree. Registers on port paths must reach within 44 ps (5% of the period) of the mean arrival at every corner, which a script checks right after the tree is built. ``hclk`` has a small tree of its own in the west.
 
+Leakage recovery
+----------------
+
+The chip's idle budget allows the block at most 25% SLVT and asks for at least 35% RVT among its placed standard cells, tap and fill cells aside. Synthesis and repair take RVT first and a faster flavour only where timing needs it, so the closed design already lies well inside the budget. The recovery ECO still moves every cell that has the room to a slower flavour, because leakage at the slow corner is several times that at the typical one.
+
+The ECO works on a copy of the closed, routed database and only exchanges a cell for the same footprint in the next slower flavour (SLVT to LVT, LVT to RVT). Clock buffers, clock inverters and clock gates keep their flavour, since a slower clock cell would move the port registers' arrival (review finding R10). A pass takes every other cell whose worst setup slack over both modes is at least 60 ps, most slack first, and times the design again. Where a path then falls below a guard of 20 ps, or below the closed design's worst slack if that is smaller, the cells of this pass on it get their old flavour back and are not tried again. A second pass can take a cell from LVT on to RVT. Before it writes the database, the script checks that hold, slew and load limits are no worse than at the start and that no register's clock arrival moved by more than 1 ps, and it lists the cells that it may swap and those that it swapped.
+
+No cell moves and no wire changes, so the ECO needs no routing. Its sign-off configuration freezes the ports, logic, clock tree, placement, pins, outline and every metal and via layer of the closed design, and holds the result to the same limits.
+
 RTL freeze
 ----------
 

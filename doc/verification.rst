@@ -70,7 +70,7 @@ Other project checks
 --------------------
 
 - ``make xcheck``: a four-state simulation of two CTUs with random readies and AHB-Lite reads, failing if any control output or AHB-Lite response is unknown after reset. It passes, and a copy of ``hme_insert`` with its resets removed made it fail with ``ins_valid`` unknown.
-- ``make scan-sim``: shifts a walking one, alternating and random bits through all nine chains of the stitched netlist at 200 MHz and checks every bit and each chain length against the chain list. All nine chains pass on the placed and the routed netlist (eight of 1,830 or 1,831 flops on ``clk``, one of 236 on ``hclk``, 14,878 in all). A netlist with two SI pins swapped fails.
+- ``make scan-sim``: shifts a walking one, alternating and random bits through all nine chains of the stitched netlist at 200 MHz and checks every bit and each chain length against the chain list. All nine chains pass on the placed, the routed and the recovered netlist (eight of 1,830 or 1,831 flops on ``clk``, one of 236 on ``hclk``, 14,878 in all). A netlist with two SI pins swapped fails.
 - ``make equiv``: the placed netlist, with ``scan_en`` held at 0 and the scan outputs removed, is proved equal to the RTL.
 - ``python3 model/hme_model.py --selftest`` and ``python3 model/gen_cases.py --check``: known answers of the model and the committed cases against a fresh generation. Each was seen to fail on a broken copy.
 

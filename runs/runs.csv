@@ -4,3 +4,6 @@ placement_2b39582,global placement,47.1,0.0,-6.6,0.099,,10873,52173,2b39582,
 first_signoff_077f0a7,sign-off,25.3,0.0,4.1,,128,11131,55607,077f0a7,first_signoff.rst
 first_signoff_b001d34,sign-off,25.3,0.0,4.1,0,0,11131,55607,b001d34,first_signoff.rst
 first_signoff_d3eb987,sign-off,25.3,0.0,4.1,0,0,11131,55607,d3eb987,first_signoff.rst
+signoff_6be5b7a,sign-off,25.3,0.0,4.1,0,0,11131,55607,6be5b7a,routed_wires.rst
+signoff_6db60db,sign-off,31.9,0.0,4.1,0,0,11142,55689,6db60db,routed_wires.rst
+recovery_6db60db,recovery ECO sign-off,26.4,0.0,4.1,0,0,11142,55689,6db60db,recovery.rst
