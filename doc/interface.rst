@@ -353,7 +353,7 @@ The registers sit in the ``hclk`` domain, 32 bits wide, at word addresses.
      - 0
      - Match entries sent, empty ones aside
 
-Counters are 32 bits and wrap. They count in the core and are cleared by a core reset. The registers show a copy that is refreshed continuously, so a reading lags the core by at most 64 ``hclk`` cycles. STATUS.CORE_READY and STATUS.BUSY lag the same way, and an error raised in the core reaches ERR within the same bound.
+Counters are 32 bits and wrap. They count in the core and are cleared by a core reset. The registers show a copy that is refreshed continuously, so a reading lags the core by at most 64 ``hclk`` cycles. STATUS.CORE_READY and STATUS.BUSY lag the same way, and an error raised in the core reaches ERR within the same bound. STATUS.CORE_READY, STATUS.BUSY and the six counters are refreshed together from one snapshot of the core, so a core reset reaches all of them in the same refresh, although at the end of a CTU one snapshot may show BUSY at 0 before CTUS counts that CTU.
 
 AHB-Lite access
 ^^^^^^^^^^^^^^^
@@ -377,7 +377,7 @@ All CTU work is dropped: the window being received, the staging, every step in t
 Fabric reset alone
 ^^^^^^^^^^^^^^^^^^
 
-The registers return to their reset values, ERR and the counter copies read 0 until the next refresh, and the reset value of CTRL (ENABLE = 0) is sent to the core. The CTU in progress completes with the control it began with, and no new window is taken until ENABLE is written to 1. A transfer in the first ``hclk`` cycle after ``hresetn`` rises is taken.
+The registers return to their reset values, ERR and the counter copies read 0 until the next refresh, and the reset value of CTRL (ENABLE = 0) is sent to the core. The CTU in progress completes with the control it began with, and no new window is taken until ENABLE is written to 1. A transfer in the first ``hclk`` cycle after ``hresetn`` rises is taken. An error that the core raises while ``hresetn`` is low, from the first ``hclk`` edge of the reset on, still reaches ERR within 64 ``hclk`` cycles after ``hresetn`` rises.
 
 Where requests meet
 -------------------
