@@ -26,20 +26,20 @@ Testbench runs
    * - ``timeout``
      - Two unanswered requests in a row, each retired after 4,096 cycles with ERR.TIMEOUT, and every CTU completes.
    * - ``core_reset``
-     - Core resets in mid-traffic, during a control write, during a long ``ins_ready`` stall and for two cycles between ``hclk`` edges, each followed by an access on every port and a checked CTU.
+     - Core resets in mid-traffic, during a control write, during a long ``ins_ready`` stall and for two cycles between ``hclk`` edges, each followed by an access on every port and a checked CTU. Then nine resets at every other ``clk`` phase of the status refresh, each in the second of two CTUs, with STATUS and CTUS read in pairs during the reset: a snapshot of the busy core must not show BUSY at 0 while CTUS is not 0.
    * - ``fabric_reset``
-     - Fabric resets in mid-traffic and during a control write, an AHB-Lite transfer in the first cycle after the reset, and ENABLE back at 0 until it is written.
+     - Fabric resets in mid-traffic and during a control write, an AHB-Lite transfer in the first cycle after the reset, and ENABLE back at 0 until it is written. Then sixteen resets of one and two ``hclk`` cycles at each phase of the status refresh, each with an unsolicited response beat in its first cycle: ERR.ORPHAN must arrive within 64 ``hclk`` cycles, and STATUS must settle at ready and idle.
    * - ``ahb``
      - Every register, W1C, refused writes, unmapped, misaligned and non-word accesses, IDLE and BUSY transfers, and a write followed by a read.
    * - ``frame``
      - Misplaced ``win_first`` and ERR.FRAME.
 
-All twelve runs take about 1.6 s of simulation together in the sign-off command's Verilator build.
+All twelve runs take about 2.4 s of simulation together in the sign-off command's Verilator build.
 
 Sign-off's function checks
 --------------------------
 
-The run ``--only design,bench,coverage,mutants`` at commit 36de37d passed all four:
+The run ``--only bench,coverage,mutants,gatesim`` at commit 21c1360 passed all four:
 
 .. list-table::
    :header-rows: 1
@@ -57,14 +57,15 @@ The run ``--only design,bench,coverage,mutants`` at commit 36de37d passed all fo
      - 26 of 30
      - 26
    * - Mutants caught, control logic
-     - 18 of 20
+     - 20 of 20
      - 14
 
 The surviving mutants, and why no port-level test catches them:
 
 - The SE pin of a candidate bank's write clock gate inverted, the row-hash buffer's ``wen_in`` held at 1 while its clock is gated off, and a column-state wrapper's read-data enable held at 1. Each changes only a macro pin or a register that holds the same value, so the macro models give the same outputs.
 - Bit 5 of a CTU-end count in the lookup's write of its second end slot, taken only when three CTU ends are pending. That never happens, because beat 0 of CTU m waits until CTU m-2 has sent its marked entry, so at most two ends are pending.
-- In the crossing, the fabric-reset flush request stuck at 0 and the status capture enable stuck at 1. Both guard against a handshake edge that falls within a few cycles of a reset or a capture, a race that a zero-delay simulation with fixed clock phases does not reach. They are weaknesses of the testbench, not shown to be harmless.
+
+Two crossing mutants survived earlier runs: the fabric-reset flush request stuck at 0, and the status capture enable stuck at 1 for BUSY. The short fabric resets of the ``fabric_reset`` run and the phase sweep of core resets in ``core_reset`` now catch them.
 
 Other project checks
 --------------------
@@ -80,3 +81,5 @@ Not checked
 - Setting and clearing an ERR bit in the same cycle cannot be placed from the ports, so the rule that the set wins is not tested.
 - The scan simulation checks chain order and length but not that the flop named at each position is the one wired there.
 - Scan shift timing is left to the sign-off command's timing in mode ``shift``; the scan simulation has zero delay.
+- Fabric resets are not swept across the hclk offsets of a control transfer. Reading the crossing, a request that a reset drops is always at least one ``hclk`` cycle wide, so the core still captures it, but no run shows that.
+- The testbench moves the phase between ``clk`` and ``hclk`` only through its seed; the reset sweeps were also run at seeds 1 to 9 by hand, not in CI.
