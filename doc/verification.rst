@@ -82,4 +82,4 @@ Not checked
 - The scan simulation checks chain order and length but not that the flop named at each position is the one wired there.
 - Scan shift timing is left to the sign-off command's timing in mode ``shift``; the scan simulation has zero delay.
 - Fabric resets are not swept across the hclk offsets of a control transfer. Reading the crossing, a request that a reset drops is always at least one ``hclk`` cycle wide, so the core still captures it, but no run shows that.
-- The testbench moves the phase between ``clk`` and ``hclk`` only through its seed; the reset sweeps were also run at seeds 1 to 9 by hand, not in CI.
+- The testbench moves the phase between ``clk`` and ``hclk`` only through its seed; the reset sweeps were also run once at seeds 1 to 9, outside CI.
