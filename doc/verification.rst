@@ -39,7 +39,7 @@ All twelve runs take about 2.4 s of simulation together in the sign-off command'
 Sign-off's function checks
 --------------------------
 
-The run ``--only bench,coverage,mutants,gatesim`` at commit 21c1360 passed all four:
+The run ``--only bench,coverage,mutants,gatesim`` at commit 21c1360 passed all four, and bench, coverage and mutants gave the same figures again at commit 95f6bb9, after the bench's AHB-Lite access tasks were merged:
 
 .. list-table::
    :header-rows: 1
