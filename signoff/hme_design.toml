@@ -58,7 +58,11 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "rsp_data[55]", "rsp_data[56]", "rsp_data[57]", "rsp_data[58]", "rsp_data[59]", "rsp_data[60]", "rsp_data[61]", "rsp_data[62]", "rsp_data[63]"]
 reason = "a transfer is taken on htrans[1] alone, CTRL and ERR use write bits 5:0 only, and response bits 63:55 are ignored"
 
-# Synthesis names the extension's compare registers by their bits, not by the RTL's array
+# The RTL's names of the extension's compare array flatten its two inner
+# indices (equal[1][15]), and synthesis keeps all three (equal[1][3][3]), so
+# these 48 registers find no partner. The check excuses the registers one
+# stage behind them, but reads present, which takes its next value from those,
+# as differing, so present is listed too, as the closure record explains.
 [[retimed]]
-registers = ["u_extend.*"]
-reason = "synthesis splits the extension's two-dimensional compare arrays under other names, so the RTL's registers stay unpaired; the placed netlist is proved equal to the RTL by the equivalence check"
+registers = ["u_extend.equal*", "u_extend.present*"]
+reason = "synthesis names the bits of the extension's equal array by three indices where the RTL's names flatten the inner two, so they find no partner, and present is judged through the registers behind them; the placed netlist is proved equal to the RTL by the equivalence check"
