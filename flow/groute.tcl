@@ -16,7 +16,9 @@ source $::env(FLOW_DIR)/timing_summary.tcl
 # Repair on the global routes, rerouting only what it touches
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
+set_register_file_hold_margin $register_file_hold_margin
 repair_timing -hold -hold_margin 5
+set_register_file_hold_margin 0
 detailed_placement
 global_route -end_incremental
 

@@ -2,6 +2,7 @@
 
 # Libraries
 set corner_names {slow fast}
+set corner_tags {slow SS typical TT fast FF}
 set cell_vts {LVT RVT SLVT}
 set macro_masters {fakeregfile_128x64 fakeregfile_32x46}
 
@@ -58,3 +59,13 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
 set place_seed 1
+
+# Repair (ps)
+# The register files' hold times come from a typical-only view, so their
+# inputs are repaired to a wider hold margin than the rest. The margin at
+# global route covers the 18 ps by which extraction read some of their hold
+# slacks worse than the global-route estimate. The routed ECO holds them to
+# the smaller margin on extracted wires.
+set sdc_hold_uncertainty 8
+set register_file_hold_margin 25
+set register_file_eco_margin 12
