@@ -22,14 +22,14 @@ set failed 0
 foreach {clock limit} $limits {
     set found [::clock_arrival::sinks $clock]
     puts $report "$clock"
-    puts $report [format "  %-6s %8s %8s %8s %8s %8s" corner sinks min mean max skew]
-    foreach corner {slow fast} {
+    puts $report [format "  %-8s %8s %8s %8s %8s %8s" corner sinks min mean max skew]
+    foreach corner $corner_names {
         set times [dict values [dict get $found $corner]]
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         set low [tcl::mathfunc::min {*}$times]
         set high [tcl::mathfunc::max {*}$times]
         dict set means $clock $corner $mean
-        puts $report [format "  %-6s %8d %8.1f %8.1f %8.1f %8.1f" $corner [llength $times] $low $mean $high [expr {$high - $low}]]
+        puts $report [format "  %-8s %8d %8.1f %8.1f %8.1f %8.1f" $corner [llength $times] $low $mean $high [expr {$high - $low}]]
     }
     dict set latency $clock $found
 }
@@ -60,9 +60,9 @@ foreach port [get_ports -quiet *] {
 
 puts $report ""
 puts $report "port registers against the mean (limit: 5% of the period)"
-puts $report [format "  %-6s %-6s %8s %10s %10s %8s" clock corner count early late limit]
+puts $report [format "  %-6s %-8s %8s %10s %10s %8s" clock corner count early late limit]
 foreach {clock limit} $limits {
-    foreach corner {slow fast} {
+    foreach corner $corner_names {
         set mean [dict get $means $clock $corner]
         set count 0
         set early 0.0
@@ -86,7 +86,7 @@ foreach {clock limit} $limits {
                 lappend worst [list $offset $inst [lindex [dict get $port_registers $inst] 0]]
             }
         }
-        puts $report [format "  %-6s %-6s %8d %10.1f %10.1f %8.1f" $clock $corner $count $early $late $limit]
+        puts $report [format "  %-6s %-8s %8d %10.1f %10.1f %8.1f" $clock $corner $count $early $late $limit]
         foreach item [lrange [lsort -real -decreasing -index 0 [lmap item $worst {lreplace $item 0 0 [expr {abs([lindex $item 0])}]}]] 0 9] {
             puts $report [format "    %8.1f  %s  (%s)" {*}$item]
         }
@@ -98,12 +98,11 @@ foreach {clock limit} $limits {
 
 # Every port register, with its first port
 puts $report ""
-puts $report [format "  %-6s %10s %10s  %s" clock slow fast "register (port)"]
+puts $report "  [format %-6s clock] [join [lmap corner $corner_names {format %10s $corner}]]  register (port)"
 foreach clock [dict keys $limits] {
     foreach inst [lsort -dictionary [dict keys [dict get $offsets $clock]]] {
         set times [dict get $offsets $clock $inst]
-        puts $report [format "  %-6s %10.1f %10.1f  %s (%s)" $clock [dict get $times slow] [dict get $times fast] \
-            $inst [lindex [dict get $port_registers $inst] 0]]
+        puts $report "  [format %-6s $clock] [join [lmap corner $corner_names {format %10.1f [dict get $times $corner]}]]  $inst ([lindex [dict get $port_registers $inst] 0])"
     }
 }
 

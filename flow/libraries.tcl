@@ -3,9 +3,15 @@
 source $::env(FLOW_DIR)/settings.tcl
 set kit $::env(PLATFORM_DIR)
 
+# A report may ask for other corners, the typical one among them.
+if {[info exists ::env(TIMING_CORNERS)]} {
+    set corner_names $::env(TIMING_CORNERS)
+}
+
 define_corners {*}$corner_names
 set corner_libraries {}
-foreach {corner tag} {slow SS fast FF} {
+foreach corner $corner_names {
+    set tag [dict get $corner_tags $corner]
     set files {}
     foreach vt $cell_vts {
         lappend files $kit/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
