@@ -17,7 +17,7 @@ export SHIFT_SDC
 export FLOW_DIR := flow
 export BUILD_DIR := $(BUILD)
 
-.PHONY: synth scan floorplan pins grid place cts repair groute route eco final gds recovery handoff ci-flow equiv check-floorplan early signoff-ci ci image image-routed clock-report vt-mix signoff signoff-run recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix FORCE
+.PHONY: synth scan floorplan pins grid place cts repair groute route eco final gds recovery handoff view-check ci-flow equiv check-floorplan early signoff-ci ci image image-routed clock-report vt-mix signoff signoff-run critical-paths recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix FORCE
 
 synth: $(BUILD)/synth.v
 scan: $(BUILD)/2_scan.odb
@@ -140,22 +140,37 @@ $(RECOVERY)/final.gds: $(STAMPS)/recovery_gds
 # Hand-off views for chip integration, from the recovered database. The
 # timing views take a copy of the functional SDC without its port drivers,
 # because a driving cell on the clock port is counted into every arc of the
-# model. Each corner's view is written in a session of its own.
+# model. Each corner's view is written in a session of its own, and so are
+# the hand-off SDCs, whose port delays carry that corner's clock arrival.
+# They are committed in constraints/handoff/ and rewritten here.
 HANDOFF := build/handoff
-SDC_NOTE := \# The port budgets call at_mean_arrival, so /opt/signoff/sdc.tcl must be on the integrator's path.
+HANDOFF_SDC := constraints/handoff
+CORNERS := SS TT FF
 handoff_view = HANDOFF_DB=$(RECOVERY)/final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$(1) HANDOFF_LAYOUT=$(2) \
 	$(LAYOUT) flow/handoff.tcl > $(HANDOFF)/logs/$(1).log 2>&1 || { tail -30 $(HANDOFF)/logs/$(1).log; exit 1; }
 handoff: $(RECOVERY)/final.gds
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/logs
+	mkdir -p $(HANDOFF)/logs $(HANDOFF_SDC)
 	cp $(RECOVERY)/final.gds $(HANDOFF)/hme.gds
-	{ echo "$(SDC_NOTE)"; cat $(FUNC_SDC); } > $(HANDOFF)/hme_func.sdc
-	{ echo "$(SDC_NOTE)"; cat $(SHIFT_SDC); } > $(HANDOFF)/hme_shift.sdc
 	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(HANDOFF)/views_func.sdc
 	$(call handoff_view,SS,1)
 	$(call handoff_view,TT,0)
 	$(call handoff_view,FF,0)
+	cp $(foreach corner,$(CORNERS),$(HANDOFF)/hme_func_$(corner).sdc $(HANDOFF)/hme_shift_$(corner).sdc) $(HANDOFF_SDC)/
 	@ls -l $(HANDOFF)/hme*
+	@$(MAKE) --no-print-directory view-check
+
+# Load check of the hand-off views: the abstract and each corner's timing
+# view as the one instance of a netlist, timed with that corner's hand-off
+# SDC. Ports that the design leaves constant or unread have no arc.
+view-check:
+	python3 flow/allowed_ports.py signoff/hme_design.toml > $(HANDOFF)/no_arc_ports.txt
+	@for corner in $(CORNERS); do \
+		VIEW_DIR=$(HANDOFF) VIEW_CORNER=$$corner VIEW_SDC=$(HANDOFF)/hme_func_$$corner.sdc VIEW_LIB=$(HANDOFF)/hme_$$corner.lib \
+		VIEW_NO_ARC=$(HANDOFF)/no_arc_ports.txt $(LAYOUT) flow/view_check.tcl > $(HANDOFF)/logs/view_check_$$corner.log 2>&1; \
+		status=$$?; grep -E '^(FAIL|worst slack|view check)' $(HANDOFF)/logs/view_check_$$corner.log || tail -5 $(HANDOFF)/logs/view_check_$$corner.log; \
+		test $$status -eq 0 || exit 1; \
+	done
 
 # Reports on any layout: make vt-mix LAYOUT_FILE=build/hme/8_repair.odb
 LAYOUT_FILE ?= $(BUILD)/final.def
@@ -168,7 +183,7 @@ vt-mix:
 
 FINAL_DIR ?= $(BUILD)
 clock-report:
-	CLOCK_DB=$(FINAL_DIR)/final.odb CLOCK_EXTRACT=1 CLOCK_REPORT=$(FINAL_DIR)/clock_report_final.txt $(LAYOUT) flow/clock_report.tcl \
+	TIMING_CORNERS="slow typical fast" CLOCK_DB=$(FINAL_DIR)/final.odb CLOCK_EXTRACT=1 CLOCK_REPORT=$(FINAL_DIR)/clock_report_final.txt $(LAYOUT) flow/clock_report.tcl \
 		> $(FINAL_DIR)/clock_report_final.log 2>&1 || { tail -30 $(FINAL_DIR)/clock_report_final.log; exit 1; }
 	@cat $(FINAL_DIR)/clock_report_final.txt
 
@@ -186,7 +201,7 @@ endef
 
 # Whole sign-off from a clean checkout, then the project's own checks. It
 # runs outside CI, one at a time on this machine.
-SIGNOFF_PARTS := signoff-run scan-sim xcheck clock-report check-floorplan vt-mix \
+SIGNOFF_PARTS := signoff-run critical-paths scan-sim xcheck clock-report check-floorplan vt-mix \
 	recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix
 signoff: gds recovery
 	$(call run_parts,$(SIGNOFF_PARTS))
@@ -199,6 +214,13 @@ signoff-run:
 
 recovery-run:
 	signoff run signoff/hme_recovery.toml --out build/signoff/hme_recovery $(RECORD)
+
+# The ten worst setup and hold endpoints of mode func, timed on the sign-off
+# run's extracted wires
+critical-paths:
+	PATHS_DB=$(BUILD)/final.odb PATHS_SPEF_DIR=build/signoff/hme/parasitics PATHS_REPORT=$(BUILD)/critical_paths.txt \
+		$(LAYOUT) flow/critical_paths.tcl > $(LOGS)/critical_paths.log 2>&1 || { tail -30 $(LOGS)/critical_paths.log; exit 1; }
+	@cat $(BUILD)/critical_paths.txt
 
 recovery-scan-sim:
 	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(RECOVERY)/final.v

@@ -40,3 +40,12 @@ if {$::env(HANDOFF_LAYOUT)} {
 set ::clock_tree_built 1
 read_sdc $out/views_func.sdc
 write_timing_model -library_name hme_$corner $out/hme_$corner.lib
+
+# Hand-off SDCs
+# The clock arrivals are taken with the mode SDC's own port drivers, as the
+# sign-off timing takes them. Both modes share one clock tree and the same
+# clock drivers, so the functional arrivals serve the shift mode too.
+read_sdc $::env(FUNC_SDC)
+source $::env(FLOW_DIR)/handoff_sdc.tcl
+write_handoff_sdc $::env(FUNC_SDC) $out/hme_func_$corner.sdc $corner
+write_handoff_sdc $::env(SHIFT_SDC) $out/hme_shift_$corner.sdc $corner
