@@ -207,13 +207,15 @@ signoff: gds recovery
 	$(call run_parts,$(SIGNOFF_PARTS))
 
 # make signoff RECORD=--record writes the run's figures to runs/signoff.csv,
-# which later runs are held to.
+# which later runs are held to. RELEASE=--release applies the release bars,
+# under which nothing may be open.
 RECORD ?=
+RELEASE ?=
 signoff-run:
-	signoff run signoff/hme.toml --out build/signoff/hme $(RECORD)
+	signoff run signoff/hme.toml --out build/signoff/hme $(RECORD) $(RELEASE)
 
 recovery-run:
-	signoff run signoff/hme_recovery.toml --out build/signoff/hme_recovery $(RECORD)
+	signoff run signoff/hme_recovery.toml --out build/signoff/hme_recovery $(RECORD) $(RELEASE)
 
 # The ten worst setup and hold endpoints of mode func, timed on the sign-off
 # run's extracted wires
