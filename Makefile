@@ -217,12 +217,15 @@ signoff-run:
 recovery-run:
 	signoff run signoff/hme_recovery.toml --out build/signoff/hme_recovery $(RECORD) $(RELEASE)
 
-# The ten worst setup and hold endpoints of mode func, timed on the sign-off
-# run's extracted wires
+# The ten worst setup endpoints at SS and hold endpoints at FF in mode func,
+# as the sign-off run ranks them, with their paths on its extracted wires
+critical_paths = TIMING_CORNERS=$(1) PATHS_CHECK=$(2) PATHS_DB=$(BUILD)/final.odb PATHS_SIGNOFF_DIR=build/signoff/hme \
+	PATHS_REPORT=$(BUILD)/critical_paths_$(2).txt $(LAYOUT) flow/critical_paths.tcl > $(LOGS)/critical_paths_$(2).log 2>&1 \
+	|| { tail -30 $(LOGS)/critical_paths_$(2).log; exit 1; }
 critical-paths:
-	PATHS_DB=$(BUILD)/final.odb PATHS_SPEF_DIR=build/signoff/hme/parasitics PATHS_REPORT=$(BUILD)/critical_paths.txt \
-		$(LAYOUT) flow/critical_paths.tcl > $(LOGS)/critical_paths.log 2>&1 || { tail -30 $(LOGS)/critical_paths.log; exit 1; }
-	@cat $(BUILD)/critical_paths.txt
+	$(call critical_paths,slow,max)
+	$(call critical_paths,fast,min)
+	@cat $(BUILD)/critical_paths_max.txt $(BUILD)/critical_paths_min.txt
 
 recovery-scan-sim:
 	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(RECOVERY)/final.v

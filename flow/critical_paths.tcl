@@ -1,12 +1,15 @@
-# Ten worst setup endpoints at the slow corner and ten worst hold endpoints
-# at the fast corner in mode func, on the sign-off run's own extracted wires
+# The ten worst endpoints of one check in mode func, as the sign-off run's
+# endpoint table ranks them, with their paths timed on its extracted wires
+# at the one corner loaded, as sign-off loads it
 
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(PATHS_DB)
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/modes.tcl
-read_spef -corner slow $::env(PATHS_SPEF_DIR)/SS.spef
-read_spef -corner fast $::env(PATHS_SPEF_DIR)/FF.spef
+set corner [lindex $corner_names 0]
+set tag [dict get $corner_tags $corner]
+read_spef $::env(PATHS_SIGNOFF_DIR)/parasitics/$tag.spef
+set side $::env(PATHS_CHECK)
 
 set units {
     u_win "window input" u_seq sequencer g_row "row hash" u_col "column hash"
@@ -15,31 +18,51 @@ set units {
 }
 proc unit_of {name} {
     foreach {prefix unit} $::units {
-        if {[string match "${prefix}*" $name]} { return $unit }
+        if {[string match "${prefix}*" $name]} {
+            return $unit
+        }
     }
     return port
 }
 
+# Endpoints as sign-off ranks them
+set ranked {}
+set file [open $::env(PATHS_SIGNOFF_DIR)/timing/func/$tag/sta.tsv]
+while {[gets $file line] >= 0} {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] eq "slack" && [lindex $fields 1] eq $side} {
+        lappend ranked [list [lindex $fields 4] [lindex $fields 5]]
+    }
+}
+close $file
+set ranked [lrange [lsort -real -index 0 $ranked] 0 9]
+if {[llength $ranked] < 10} {
+    error "the sign-off endpoint table holds [llength $ranked] endpoints of $side"
+}
+
 # Cell delay is counted on each driver pin and wire delay on each load pin,
-# from the launching register's clock pin to the endpoint. Depth counts the
-# cells behind the launching register, and buffers those of them that are
-# buffers.
-proc path_row {path side} {
+# from the launching register's clock pin, or the input port, to the
+# endpoint. Depth counts the cells behind the launching register, and
+# buffers those of them that are buffers.
+proc path_row {path side signoff_slack} {
     set cell 0.0
     set wire 0.0
     set depth 0
     set buffers 0
     set first [lindex [$path points] 0]
-    set clock_pin [get_pins -of_objects [get_cells -of_objects [$first pin]] -filter "is_clock"]
+    set start [get_full_name [$first pin]]
     set previous ""
-    if {[llength $clock_pin]} {
+    if {![get_property [$first pin] is_port]} {
+        set start_cell [get_cells -of_objects [$first pin]]
+        set start [get_full_name $start_cell]
+        set clock_pin [get_pins -of_objects $start_cell -filter "is_clock"]
         set previous [sta::time_ui_sta [get_property $clock_pin arrival_${side}_rise]]
         set depth -1
     }
     foreach point [$path points] {
         set pin [$point pin]
         set arrival [$point arrival]
-        if {$previous ne ""} {
+        if {$previous ne "" && ![get_property $pin is_port]} {
             set step [expr {$arrival - $previous}]
             if {[$pin is_driver]} {
                 set cell [expr {$cell + $step}]
@@ -53,25 +76,19 @@ proc path_row {path side} {
         }
         set previous $arrival
     }
-    set start [get_full_name [get_cells -of_objects [$first pin]]]
     set end [get_full_name [$path endpoint]]
     set total [expr {$cell + $wire}]
-    format "%-40s %-40s %-16s %5d %7d %8.1f %5.0f%% %5.0f%%" $start $end [unit_of $end] $depth $buffers \
-        [sta::time_sta_ui [$path slack]] [expr {100 * $wire / $total}] [expr {100 * $cell / $total}]
+    format "%-40s %-40s %-16s %5d %7d %8.1f %8.1f %5.0f%% %5.0f%%" $start $end [unit_of $end] $depth $buffers \
+        [expr {1000 * $signoff_slack}] [sta::time_sta_ui [$path slack]] [expr {100 * $wire / $total}] [expr {100 * $cell / $total}]
 }
 
 set report [open $::env(PATHS_REPORT) w]
-foreach {title side scene} {
-    "Setup, slow corner" max slow
-    "Hold, fast corner" min fast
-} {
-    puts $report $title
-    puts $report [format "%-40s %-40s %-16s %5s %7s %8s %6s %6s" start end unit depth buffers slack wire cell]
-    set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
-    set ranked [lsort -real -index 0 [lmap path $paths { list [$path slack] $path }]]
-    foreach entry [lrange $ranked 0 9] {
-        puts $report [path_row [lindex $entry 1] $side]
-    }
-    puts $report ""
+puts $report "[expr {$side eq "max" ? "Setup" : "Hold"}], mode func, corner $tag"
+puts $report [format "%-40s %-40s %-16s %5s %7s %8s %8s %6s %6s" start end unit depth buffers sign-off here wire cell]
+foreach entry $ranked {
+    lassign $entry slack name
+    set endpoint [expr {[string first / $name] < 0 ? [get_ports $name] : [get_pins $name]}]
+    set paths [find_timing_paths -path_delay $side -scenes $corner -to $endpoint -group_path_count 1]
+    puts $report [path_row [lindex $paths 0] $side $slack]
 }
 close $report
