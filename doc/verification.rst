@@ -28,13 +28,33 @@ Testbench runs
    * - ``core_reset``
      - Core resets in mid-traffic, during a control write, during a long ``ins_ready`` stall and for two cycles between ``hclk`` edges, each followed by an access on every port and a checked CTU. Then nine resets at every other ``clk`` phase of the status refresh, each in the second of two CTUs, with STATUS and CTUS read in pairs during the reset: a snapshot of the busy core must not show BUSY at 0 while CTUS is not 0.
    * - ``fabric_reset``
-     - Fabric resets in mid-traffic and during a control write, an AHB-Lite transfer in the first cycle after the reset, and ENABLE back at 0 until it is written. Then sixteen resets of one and two ``hclk`` cycles at each phase of the status refresh, each with an unsolicited response beat in its first cycle: ERR.ORPHAN must arrive within 64 ``hclk`` cycles, and STATUS must settle at ready and idle.
+     - Fabric resets in mid-traffic and during a control write, an AHB-Lite transfer in the first cycle after the reset, and ENABLE back at 0 until it is written. Then sixteen resets of one and two ``hclk`` cycles at each phase of the status refresh, each with an unsolicited response beat in its first cycle: ERR.ORPHAN must arrive within 64 ``hclk`` cycles, and STATUS must settle at ready and idle. Last, a sweep over a control transfer, described below.
    * - ``ahb``
      - Every register, W1C, refused writes, unmapped, misaligned and non-word accesses, IDLE and BUSY transfers, and a write followed by a read.
    * - ``frame``
      - Misplaced ``win_first`` and ERR.FRAME.
 
 All twelve runs take about 2.4 s of simulation together in the sign-off command's Verilator build.
+
+Fabric resets over a control transfer
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The sweep at the end of ``fabric_reset`` places a fabric reset at every ``hclk`` offset of a CTRL write, from its data phase (offset 0) to two cycles past the end of its control transfer. The run first times one transfer from STATUS.PENDING, which reads 7 cycles, so offsets 0 to 9 are covered. Each offset gets two resets, one and two cycles long in turn, and before each of them the core holds a control value with ENABLE set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Write that it drops
+     - Checked afterwards
+   * - First
+     - 0x7, the reset value with ENABLE set
+     - CTRL reads 0x6 in the first cycle after the reset. Beat 0 of a window is offered from 14 ``hclk`` cycles after the reset (twice the transfer) and must be refused for 64 ``clk`` cycles. The next CTU's control is then written back.
+   * - Second
+     - The next CTU's control with FILTER or LOOKUP inverted
+     - The same checks, then the next CTU's control is written and that CTU is checked in full against the model.
+
+A core that kept a dropped ENABLE takes the beat, and one that kept a dropped FILTER or LOOKUP sends inserts or requests that the model does not expect. The CTUs are those of case ``mixed`` with FILTER set, so each inversion changes the streams. The ten offsets add ten CTUs and bring the run from 13 us to 28 us of simulated time (0.19 s to 0.35 s of wall time). Each of these checks was seen to fail once on a copy of the testbench that wrote ENABLE before offering beat 0, or that wrote the dropped value in place of the CTU's control.
 
 Sign-off's function checks
 --------------------------
@@ -60,6 +80,8 @@ The run ``--only bench,coverage,mutants,gatesim`` at commit 21c1360 passed all f
      - 20 of 20
      - 14
 
+With the control transfer sweep added to ``fabric_reset``, bench and mutants were run again. The bench passed, and the mutants gave the same figures and the same four survivors. Coverage and the gate-level runs were not repeated.
+
 The surviving mutants, and why no port-level test catches them:
 
 - The SE pin of a candidate bank's write clock gate inverted, the row-hash buffer's ``wen_in`` held at 1 while its clock is gated off, and a column-state wrapper's read-data enable held at 1. Each changes only a macro pin or a register that holds the same value, so the macro models give the same outputs.
@@ -81,5 +103,7 @@ Not checked
 - Setting and clearing an ERR bit in the same cycle cannot be placed from the ports, so the rule that the set wins is not tested.
 - The scan simulation checks chain order and length but not that the flop named at each position is the one wired there.
 - Scan shift timing is left to the sign-off command's timing in mode ``shift``; the scan simulation has zero delay.
-- Fabric resets are not swept across the hclk offsets of a control transfer. Reading the crossing, a request that a reset drops is always at least one ``hclk`` cycle wide, so the core still captures it, but no run shows that.
-- The testbench moves the phase between ``clk`` and ``hclk`` only through its seed; the reset sweeps were also run once at seeds 1 to 9, outside CI.
+- In the control transfer sweep only the second reset at each offset is followed by a CTU, so a CTU follows one-cycle resets at odd offsets only and two-cycle resets at even offsets only. Longer resets are not swept.
+- The transfer of the reset value to the core has no stated length, so the sweep offers beat 0 only from 14 ``hclk`` cycles after the reset. A window taken before then would not be seen.
+- A dropped write with ENABLE at 0 that differs from the reset value only in FILTER or LOOKUP cannot be seen at the ports, because ENABLE must be written before any CTU and that write sets FILTER and LOOKUP as well.
+- The testbench moves the phase between ``clk`` and ``hclk`` only through its seed and the drift between the two clocks. The reset sweeps, the control transfer sweep included, were also run once at seeds 1 to 9, outside CI.
