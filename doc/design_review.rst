@@ -36,7 +36,7 @@ The plan was reviewed against the requirements before any design work, and again
      - Toggle handshakes lose or corrupt control when one domain is reset alone.
      - serious
      - A four-phase handshake with a held bus, a "control needed" flag in the core, and a fresh transfer after either reset.
-     - ``core_reset`` and ``fabric_reset``, each in mid-traffic and during a control write.
+     - ``core_reset`` and ``fabric_reset``, each in mid-traffic and during a control write. ``fabric_reset`` also places resets of one and two ``hclk`` cycles at every offset of a control transfer.
    * - R6
      - A dropped last beat or an out-of-order answer leaves a request outstanding forever and stops the engine.
      - serious

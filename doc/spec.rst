@@ -258,6 +258,11 @@ Clocks
 
 ``clk`` enters at the middle of the west edge and is carried by a buffered trunk to the centre of the block, where its tree is rooted. The tree builder balances every gated subtree together in one run, because gated branches built one at a time were measured at 84 ps of skew on ASAP7. The macros' clock pins sit behind the wrappers' clock gates and so hang on the register tree. Registers on port paths must reach within 44 ps (5% of the period) of the mean arrival at every corner, which a script checks right after the tree is built. ``hclk`` has a small tree of its own in the west.
 
+Repair margins
+--------------
+
+Repair keeps 10 ps of setup and 5 ps of hold in hand after placement, and 5 ps of each on the global routes, so that extraction does not eat the last picoseconds. The register files' hold times come from a typical-only view, so their inputs get 25 ps more hold than the rest on the global routes. Extraction read some of them up to 18 ps worse than the global-route estimate, and the extra margin leaves at least 10 ps at sign-off (29.7 ps at FF on the release layout). The routed ECO counts a register-file input with less than 12 ps of hold on extracted wires as a miss.
+
 Leakage recovery
 ----------------
 

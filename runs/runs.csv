@@ -7,3 +7,7 @@ first_signoff_d3eb987,sign-off,25.3,0.0,4.1,0,0,11131,55607,d3eb987,first_signof
 signoff_6be5b7a,sign-off,25.3,0.0,4.1,0,0,11131,55607,6be5b7a,routed_wires.rst
 signoff_6db60db,sign-off,31.9,0.0,4.1,0,0,11142,55689,6db60db,routed_wires.rst
 recovery_6db60db,recovery ECO sign-off,26.4,0.0,4.1,0,0,11142,55689,6db60db,recovery.rst
+trial_b8af01a,sign-off (trial build; --release; not recorded),34.5,0.0,6.9,0,0,11148,55742,b8af01a,closure.rst
+recovery_trial_b8af01a,recovery ECO sign-off (trial; --release; not recorded),25.7,0.0,6.9,0,0,11148,55742,b8af01a,closure.rst
+signoff_74f2b5d,sign-off (recorded),34.5,0.0,6.9,0,0,11148,55742,74f2b5d,closure.rst
+recovery_74f2b5d,recovery ECO sign-off (recorded),25.7,0.0,6.9,0,0,11148,55742,74f2b5d,closure.rst

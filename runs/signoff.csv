@@ -1,29 +1,29 @@
 name,figure,value
 hme,bench_ctu_cycles,1152
-hme,cell_area_um2,9252.53
+hme,cell_area_um2,9258.21
 hme,core_area_um2,19744.2
 hme,die_area_um2,20393.9
 hme,excepted_endpoints,30656
 hme,exceptions,13
-hme,hold_slack_ns,0.004145
+hme,hold_slack_ns,0.006909
 hme,max_delays_ns,7.889
 hme,period_ns,0.889
-hme,power_mw,79.4198
-hme,setup_slack_ns,0.031852
+hme,power_mw,79.4357
+hme,setup_slack_ns,0.034453
 hme,synth_cells,49798
 hme,timed_endpoints,75934
-hme,wire_length_um,267026
+hme,wire_length_um,267792
 hme_recovery,bench_ctu_cycles,1152
-hme_recovery,cell_area_um2,9252.53
+hme_recovery,cell_area_um2,9258.21
 hme_recovery,core_area_um2,19744.2
 hme_recovery,die_area_um2,20393.9
 hme_recovery,excepted_endpoints,30656
 hme_recovery,exceptions,13
-hme_recovery,hold_slack_ns,0.004145
+hme_recovery,hold_slack_ns,0.006909
 hme_recovery,max_delays_ns,7.889
 hme_recovery,period_ns,0.889
-hme_recovery,power_mw,79.2687
-hme_recovery,setup_slack_ns,0.026401
+hme_recovery,power_mw,79.2856
+hme_recovery,setup_slack_ns,0.02567
 hme_recovery,synth_cells,49798
 hme_recovery,timed_endpoints,75934
-hme_recovery,wire_length_um,267026
+hme_recovery,wire_length_um,267792

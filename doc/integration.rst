@@ -1,0 +1,261 @@
+Laugharne-HME integration notes
+===============================
+
+hme is one flat ASAP7 macro of 201.96 x 100.98 um that runs the hash block-matching engine of one encoder core at 1.125 GHz. The chip places four of them, each abutting its hash-table manager on the south edge. This page is what an integrator needs before placing the macro: the views and where they come from, the outline and pins, power, clocks, resets, port budgets, scan, the Vt mix, and what was not checked. The function and the port behaviour are on the interface page, and the design itself in the specification.
+
+Unless another run is named, the figures come from the release run recorded in the run record of release 1.0.
+
+Views
+-----
+
+``make handoff`` builds everything that it needs from a clean checkout and writes the views into ``build/handoff/``. They come from the leakage-recovered database, which is the closed design after the Vt-swap ECO, so every view shows the macro as it will be taped out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Notes
+   * - Layout
+     - ``hme.gds``
+     - The register files are empty cells of the same name, to be replaced by the memory compiler's layout at the chip
+   * - Abstract
+     - ``hme.lef``
+     - Signal pins on M4 to M7, power pins on M8 and M9, and an obstruction over the whole outline on M1 to M9
+   * - Netlist
+     - ``hme.v``
+     - The routed netlist, scan chains, clock trees and repair buffers included
+   * - Placed and routed layout
+     - ``hme.def``
+     - For flat timing and checks at the chip
+   * - Parasitics
+     - ``hme.spef``
+     - Extracted once, since the kit has one set of RC rules for every corner
+   * - Timing views
+     - ``hme_SS.lib``, ``hme_TT.lib``, ``hme_FF.lib``
+     - One per corner, each written in a session of its own, in mode ``func``
+   * - Constraints
+     - ``constraints/handoff/hme_MODE_CORNER.sdc``
+     - Committed, and written again by ``make handoff``
+
+The register files have only a typical timing view, which sign-off uses at every corner with a derate of 0.90 and 1.10. Every path that starts or ends at a register file is therefore an estimate, at the block and in the timing views, and so are the block's power and IR figures, which count the macros' Liberty power. No port path passes through a register file, so the port arcs of the timing views do not rest on them.
+
+``make view-check`` reads the abstract and each corner's timing view as the only instance of a small netlist, with that corner's hand-off SDC, and fails on a load error, a pin missing from either view, a data port with no timed setup or hold path, or a port that misses its budget. Ports that the design leaves constant or unread (listed in the sign-off configuration) and ``scan_en``, which the functional SDC holds low, have no arcs.
+
+Outline and pins
+----------------
+
+The die is 201.96 x 100.98 um (20,394 um2), with its core 1.08 um inside on every side. The eight register files stand along the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Order
+   * - South
+     - 427: window input, insert, request, response and match streams
+     - M5 and M7, alternating, at a pitch of about 0.455 um from x = 4.2 to 197.7 um
+     - West to east, the groups in that order, each with its handshake pins first and then its data from bit 0 upwards. This is the hash-table manager's bit order.
+   * - West
+     - 109: AHB-Lite, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, scan
+     - M4 and M6, alternating, from y = 4.3 to 62.0 um
+     - ``clk`` at y = 50.3 um, near the middle of the edge
+
+The hash-table manager abuts the south edge with no channel, so its pins must meet the block's south pins at the same x and on the same layers. The block routes its signals on M1 to M7 and the abstract obstructs the whole outline on every layer from M1 to M9, so no chip signal may cross the block. The chip reaches the block only at its pins.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the block's only supplies. Their pins are the top straps of its grid: on M9 vertical straps 1.6 um wide, one pair every 21.6 um across the whole width, and on M8 horizontal straps 1.6 um wide every 10.8 um. The chip's grid must join every M9 strap.
+
+Sign-off judged the static IR drop with the supply fed at every M9 strap, since no bump plan was given: 2.51% (17.5 mV of 0.70 V) at the typical corner for 79.4 mW of total power with the workload's activity. The drops of the levels add, and the limit is 3% per rail in all, so the chip's grid and bumps above the block may drop at most the difference, 0.49% of the supply (3.4 mV at 0.70 V), at every M9 strap, with the block drawing 79.4 mW. Note that this figure is optimistic, because a bump plan feeds fewer points than every strap.
+
+Clocks
+------
+
+Both clocks enter on the west edge. ``clk`` is carried by a buffered trunk from the middle of the west edge to the centre of the block, where its tree is rooted, and every gated subtree is balanced in that one tree. ``hclk`` has a small tree of its own in the west of the block. The register files' clock pins hang on the ``clk`` tree behind their wrappers' clock gates.
+
+The insertion delay is the mean clock arrival at the registers after the clock pin, from the final clock report of the recovered layout on extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Insertion (mean)
+     - Earliest
+     - Latest
+     - Skew
+   * - ``clk``
+     - SS
+     - 14,650
+     - 236.2 ps
+     - 231.2 ps
+     - 242.4 ps
+     - 11.2 ps
+   * - ``clk``
+     - TT
+     - 14,650
+     - 175.6 ps
+     - 169.5 ps
+     - 180.2 ps
+     - 10.7 ps
+   * - ``clk``
+     - FF
+     - 14,650
+     - 142.0 ps
+     - 134.8 ps
+     - 146.6 ps
+     - 11.8 ps
+   * - ``hclk``
+     - SS
+     - 236
+     - 140.3 ps
+     - 135.3 ps
+     - 141.7 ps
+     - 6.4 ps
+   * - ``hclk``
+     - TT
+     - 236
+     - 102.2 ps
+     - 98.8 ps
+     - 103.4 ps
+     - 4.5 ps
+   * - ``hclk``
+     - FF
+     - 236
+     - 81.0 ps
+     - 78.4 ps
+     - 81.9 ps
+     - 3.5 ps
+
+The port budgets count from this mean arrival, and so do the hand-off SDCs' port delays and the timing views' arcs. The chip's tree must therefore deliver ``clk`` to the block's pin that much earlier than to the hash-table manager's and mode decision's registers, so that both sides see the edge together: about 236 ps at SS and 142 ps at FF. The same holds for ``hclk`` against the fabric's AHB-Lite manager. Every port register lies within 4.9 ps of the mean at every corner, against a limit of 44 ps.
+
+Resets
+------
+
+``rst_n`` resets the core. It is asynchronous at the pin and passes a two-flop synchronizer and a two-stage registered tree, so it must be held low for at least two ``clk`` cycles. ``hresetn`` resets the AHB-Lite side. It follows the AMBA rule, asserted and released on ``hclk``, and one ``hclk`` cycle low is enough. Either reset may come alone, in any order and at any time, and the interface page states what each does. After scan shift, both must be applied before normal use.
+
+The hash-table manager shares ``rst_n`` with the engine. Under it the manager must drop its outstanding lookup requests and queued responses, because the engine forgets every request it has sent (review finding R14).
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, counted from the mean clock arrival at the block's registers. Every input is driven by a BUFx4_ASAP7_75t_R in the constraints, the clocks included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Load
+   * - Window input, insert, request and response streams
+     - ``clk``
+     - 356 ps in and out
+     - 2,000 ps (40% of 5 ns)
+     - 4 fF (10 fF in ``shift``)
+   * - Match stream
+     - ``clk``
+     - 444 ps in and out
+     - 2,000 ps
+     - 10 fF
+   * - AHB-Lite and ``hresetn``
+     - ``hclk``
+     - 900 ps in and out
+     - 2,000 ps
+     - 10 fF
+   * - Scan inputs and outputs, ``scan_en``
+     - ``clk`` (chains 0 to 7), ``hclk`` (chain 8)
+     - 40% of the period
+     - 2,000 ps
+     - 10 fF
+   * - ``rst_n``
+     - none
+     - at most one ``clk`` period to the synchronizer
+     - at most 5 ns
+     - none
+
+The minimum delay outside is 0 on every port. ``clk`` and ``hclk`` are asynchronous to each other. Every path between them inside the block passes a two-flop synchronizer or a held bus and is bounded to one period of its destination clock, and no port is timed against the other clock. ``rst_n`` is asynchronous and has no hold check.
+
+The hand-off SDCs in ``constraints/handoff/`` hold these budgets with each port delay written out as a number that carries the corner's mean clock arrival, so they load without any file of this machine. They propagate the clocks, as sign-off does. The two derate lines marked "netlist only" apply when the netlist is timed rather than the timing view.
+
+Scan
+----
+
+Every flop is a scan flop, and there are nine chains, ordered by placement. The scan flops have only an inverting output, so data inverts along a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0
+     - ``clk``
+     - 1830
+   * - 1
+     - ``clk``
+     - 1830
+   * - 2
+     - ``clk``
+     - 1830
+   * - 3
+     - ``clk``
+     - 1831
+   * - 4
+     - ``clk``
+     - 1830
+   * - 5
+     - ``clk``
+     - 1830
+   * - 6
+     - ``clk``
+     - 1830
+   * - 7
+     - ``clk``
+     - 1831
+   * - 8
+     - ``hclk``
+     - 236
+
+``scan_en`` high selects shift for every chain and opens every clock gate. Mode ``shift`` times shift at 200 MHz on both clocks. The register files are not in the chains. A scan shift simulation through every chain passes on the final netlist of both the closed and the recovered layout.
+
+Vt mix and leakage
+------------------
+
+The chip allots the block at most 25% SLVT and at least 35% RVT among its placed standard cells, tap and fill cells aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - SLVT
+     - LVT
+     - RVT
+     - Standard-cell leakage at SS
+   * - Closed design
+     - 3.1%
+     - 7.3%
+     - 89.7%
+     - 241 uW
+   * - After recovery
+     - 1.2%
+     - 4.5%
+     - 94.3%
+     - 165 uW
+
+The recovery swaps cells off the clock network to the next slower flavour where slack allows, and moves no cell and no wire.
+
+Not checked and open
+--------------------
+
+- The IR drop was judged with every M9 strap fed, as said above.
+- The register-file paths, power and IR rest on typical-only views.
+- The DRC deck ran on the sign-off command's sample of the die's windows, not on all of them.
+- The timing views cannot carry the bounds between ``clk`` and ``hclk``, which are set with ``-to`` and ``-through`` exceptions, so an input that crosses into the other clock's domain (``hresetn`` into its synchronizer, for one) is checked tighter in the views than in the block.
+- Chip-level checks (abutment with the hash-table manager, the chip grid's drop and the clock tree's balance) are the integrator's.
