@@ -1,7 +1,7 @@
 Laugharne-HME integration notes
 ===============================
 
-hme is one flat ASAP7 macro of 201.96 x 100.98 um that runs the hash block-matching engine of one encoder core at 1.125 GHz. The chip places four of them, each abutting its hash-table manager on the south edge. This page is what an integrator needs before placing the macro: the views and where they come from, the outline and pins, power, clocks, resets, port budgets, scan, the Vt mix, and what was not checked. The function and the port behaviour are on the interface page, and the design itself in the specification.
+hme is one flat ASAP7 macro of 201.96 x 100.98 um that runs the hash block-matching engine of one encoder core at 1.125 GHz. The chip places four of them, each abutting its hash-table manager on the south edge. The function and the port behaviour are on the interface page, and the design itself in the specification.
 
 Unless another run is named, the figures come from the release run recorded in the run record of release 1.0.
 
@@ -18,7 +18,7 @@ Views
      - Notes
    * - Layout
      - ``hme.gds``
-     - The register files are empty cells of the same name, to be replaced by the memory compiler's layout at the chip
+     - The register files are the platform's fakeregfile macros, which have no layout, so their cells are empty
    * - Abstract
      - ``hme.lef``
      - Signal pins on M4 to M7, power pins on M8 and M9, and an obstruction over the whole outline on M1 to M9
@@ -68,7 +68,7 @@ The hash-table manager abuts the south edge with no channel, so its pins must me
 Power
 -----
 
-``VDD`` and ``VSS`` are the block's only supplies. Their pins are the top straps of its grid: on M9 vertical straps 1.6 um wide, one pair every 21.6 um across the whole width, and on M8 horizontal straps 1.6 um wide every 10.8 um. The chip's grid must join every M9 strap.
+``VDD`` and ``VSS`` are the block's only supplies. Their pins are the top straps of its grid. On M9 they are vertical straps 1.6 um wide, with one VDD and one VSS strap every 21.6 um across the whole width, and on M8 horizontal straps 1.6 um wide, one of each every 10.8 um. The chip's grid must join every M9 strap.
 
 Sign-off judged the static IR drop with the supply fed at every M9 strap, since no bump plan was given: 2.51% (17.5 mV of 0.70 V) at the typical corner for 79.4 mW of total power with the workload's activity. The drops of the levels add, and the limit is 3% per rail in all, so the chip's grid and bumps above the block may drop at most the difference, 0.49% of the supply (3.4 mV at 0.70 V), at every M9 strap, with the block drawing 79.4 mW. Note that this figure is optimistic, because a bump plan feeds fewer points than every strap.
 
@@ -180,14 +180,14 @@ Each budget is the delay outside the block, counted from the mean clock arrival 
      - at most 5 ns
      - none
 
-The minimum delay outside is 0 on every port. ``clk`` and ``hclk`` are asynchronous to each other. Every path between them inside the block passes a two-flop synchronizer or a held bus and is bounded to one period of its destination clock, and no port is timed against the other clock. ``rst_n`` is asynchronous and has no hold check.
+The minimum delay outside is 0 on every port. ``clk`` and ``hclk`` are asynchronous to each other. Every path between them inside the block passes a two-flop synchronizer or a held bus and is bounded to one period of its destination clock. Each port is timed against its own clock only, apart from ``scan_en``, which reaches both domains and is timed against both. ``rst_n`` is asynchronous and has no hold check.
 
 The hand-off SDCs in ``constraints/handoff/`` hold these budgets with each port delay written out as a number that carries the corner's mean clock arrival, so they load without any file of this machine. They propagate the clocks, as sign-off does. The two derate lines marked "netlist only" apply when the netlist is timed rather than the timing view.
 
 Scan
 ----
 
-Every flop is a scan flop, and there are nine chains, ordered by placement. The scan flops have only an inverting output, so data inverts along a chain.
+Every flop is a scan flop, and there are nine chains, ordered by placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The scan flops have only an inverting output, so data inverts along a chain.
 
 .. list-table::
    :header-rows: 1
