@@ -80,7 +80,7 @@ The run ``--only bench,coverage,mutants,gatesim`` at commit 21c1360 passed all f
      - 20 of 20
      - 14
 
-With the control transfer sweep added to ``fabric_reset``, bench and mutants were run again. The bench passed, and the mutants gave the same figures and the same four survivors. Coverage and the gate-level runs were not repeated.
+With the control transfer sweep added to ``fabric_reset``, bench and mutants were run again. The bench passed, and the mutants gave the same figures and the same four survivors. The release run at commit dcbcb75 then passed bench, coverage, mutants and the gate-level runs with the figures above.
 
 The surviving mutants, and why no port-level test catches them:
 

@@ -11,3 +11,5 @@ trial_b8af01a,sign-off (trial build; --release; not recorded),34.5,0.0,6.9,0,0,1
 recovery_trial_b8af01a,recovery ECO sign-off (trial; --release; not recorded),25.7,0.0,6.9,0,0,11148,55742,b8af01a,closure.rst
 signoff_74f2b5d,sign-off (recorded),34.5,0.0,6.9,0,0,11148,55742,74f2b5d,closure.rst
 recovery_74f2b5d,recovery ECO sign-off (recorded),25.7,0.0,6.9,0,0,11148,55742,74f2b5d,closure.rst
+release_dcbcb75,sign-off (release 1.0; --release),34.5,0.0,6.9,0,0,11148,55742,dcbcb75,release.rst
+recovery_release_dcbcb75,recovery ECO sign-off (release 1.0; --release),25.7,0.0,6.9,0,0,11148,55742,dcbcb75,release.rst

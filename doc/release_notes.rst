@@ -1,0 +1,77 @@
+Laugharne-HME release notes
+===========================
+
+Release 1.0
+-----------
+
+Release 1.0 is commit dcbcb75. It holds hme, the hash block-matching engine of one encoder core, closed at 1.125 GHz as one flat ASAP7 macro with eight register files, and its leakage recovery. Both passed the whole sign-off with the release bars (``--release``, under which nothing may be open) in one ``make signoff`` run from a clean checkout of that commit, followed by ``make handoff``. The run record of release 1.0 gives the reports, the figures and the views' checksums.
+
+Deliverables
+^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deliverable
+     - Where
+   * - GDS, abstract LEF, routed netlist and DEF, SPEF, and a Liberty timing view for each of SS, TT and FF, all of the recovered macro
+     - ``make handoff``, into ``build/handoff/``
+   * - Constraints for each mode and corner, with the port budgets written out as numbers
+     - ``constraints/handoff/``, written again by ``make handoff``
+   * - The mode SDCs that the block was closed and signed off with
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+   * - The leakage-recovery ECO and its sign-off configuration
+     - ``eco/recovery.tcl``, ``signoff/hme_recovery.toml``
+   * - RTL, testbench and reference model
+     - ``rtl/``, ``tb/``, ``model/``
+   * - Specification, interface, design review, verification and integration notes
+     - ``doc/``
+
+The views are built from the committed sources and are not committed themselves.
+
+Figures
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closed design
+     - After recovery
+   * - Setup, SS func
+     - +34.5 ps
+     - +25.7 ps
+   * - Setup, SS shift
+     - +1,908 ps
+     - +1,891 ps
+   * - Hold, FF (worst, and at the register-file inputs)
+     - +6.9 ps, +29.7 ps
+     - +6.9 ps, +29.4 ps
+   * - Clock skew, port registers against the mean (SS)
+     - 12.1 ps, 7.4 ps
+     - 12.1 ps, 7.4 ps
+   * - Placed cells, utilization
+     - 55,742, 57.0%
+     - 55,742, 57.0%
+   * - Power at TT, static IR drop
+     - 79.4 mW, 2.51%
+     - 79.3 mW, 2.51%
+   * - SLVT, LVT, RVT
+     - 3.1%, 7.3%, 89.7%
+     - 1.2%, 4.5%, 94.3%
+   * - Standard-cell leakage at SS
+     - 241 uW
+     - 165 uW
+   * - DRC beyond the stock rules, LVS
+     - 0, pass
+     - 0, pass
+
+Known limits
+^^^^^^^^^^^^
+
+- The IR drop was judged with the supply fed at every M9 strap, since no bump plan was given, so it is optimistic. The integration notes say what the chip's grid must hold.
+- The register files have only a typical timing view. Their paths, and the power and IR figures, are estimates.
+- The DRC deck ran on the sign-off command's sample of 47 of the die's 231 windows.
+- The timing views cannot carry the bounds between ``clk`` and ``hclk``, so ``hresetn`` into its synchronizer is checked tighter in the views than in the block.
+- Four mutants survive the testbench, and the verification page lists what the testbench does not check.
+- The RTL check pairs every register but the extension's ``equal`` and ``present`` arrays, whose next states rest on random runs.
