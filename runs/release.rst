@@ -50,7 +50,7 @@ Hand-off
     worst slack: setup 237.7 ps, hold 15.6 ps
     view check FF: 536 pins, 467 timed, 67 without arcs, 0 failures
 
-The load check was seen to fail once on each kind of bad input, on the views of the first attempt at 74f2b5d, which equal these: on a copy of the SS view with the four timing groups of ``ahb_hsel`` removed ("FAIL port ahb_hsel has no setup path", then the same for hold) and on a copy of the SS SDC without the two delays of ``mat_ready`` ("FAIL port mat_ready has no setup path"). Neither copy was kept.
+The load check was seen to fail once on each kind of bad input, on the views of the trial build (same layout, written by the same scripts): on a copy of the SS view with the four timing groups of ``ahb_hsel`` removed ("FAIL port ahb_hsel has no setup path", then the same for hold) and on a copy of the SS SDC without the two delays of ``mat_ready`` ("FAIL port mat_ready has no setup path"). Neither copy was kept.
 
 .. list-table:: Views in ``build/handoff/`` (not committed)
    :header-rows: 1
