@@ -1,10 +1,16 @@
 # hme: synthesis through global placement, and the CI checks
 
+# Speed grade: hme, or hme_fast at 1.2 GHz, whose make settings are read
+# after hme's. make fast-TARGET makes TARGET of hme_fast.
+GRADE ?= hme
 include flow/config.mk
+ifneq ($(GRADE),hme)
+include flow/$(GRADE)/grade.mk
+endif
 include tools/tools.mk
 -include tools/sim.mk
 
-BUILD := build/hme
+BUILD := build/$(GRADE)
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
@@ -14,10 +20,11 @@ export FUNC_SDC
 export PLATFORM_DIR
 export THREADS
 export SHIFT_SDC
+export GRADE_SETTINGS
 export FLOW_DIR := flow
 export BUILD_DIR := $(BUILD)
 
-.PHONY: synth scan floorplan pins grid place cts repair groute route eco final gds recovery handoff view-check ci-flow equiv check-floorplan early signoff-ci ci image image-routed clock-report vt-mix signoff signoff-run critical-paths recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix FORCE
+.PHONY: release-def ir-check grid-drop negative-endpoints views synth scan floorplan pins grid place cts repair groute route eco final gds recovery handoff view-check ci-flow equiv check-floorplan early signoff-ci ci image image-routed clock-report vt-mix signoff signoff-run critical-paths recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix FORCE
 
 synth: $(BUILD)/synth.v
 scan: $(BUILD)/2_scan.odb
@@ -44,36 +51,43 @@ $(STAMPS)/$(1): FORCE $(2)
 endef
 
 # Stages
-$(eval $(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) flow/settings.tcl tools/synth.tcl tools/tools.mk,$(SYNTHESIZE) $(RTL_FILES)))
+$(eval $(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) flow/settings.tcl $(GRADE_SETTINGS) tools/synth.tcl tools/tools.mk,$(SYNTHESIZE) $(RTL_FILES)))
 $(BUILD)/synth.v: $(STAMPS)/synth
 	@mkdir -p $(LOGS)
 	$(SYNTHESIZE) > $(LOGS)/synth.log 2>&1 || { tail -30 $(LOGS)/synth.log; exit 1; }
 
-$(eval $(call stamp,scan,$(BUILD)/synth.v flow/scan.tcl flow/libraries.tcl flow/settings.tcl,$(LAYOUT)))
+$(eval $(call stamp,scan,$(BUILD)/synth.v flow/scan.tcl flow/libraries.tcl flow/settings.tcl $(GRADE_SETTINGS),$(LAYOUT)))
 $(BUILD)/2_scan.odb: $(STAMPS)/scan
 	$(LAYOUT) flow/scan.tcl > $(LOGS)/2_scan.log 2>&1 || { tail -30 $(LOGS)/2_scan.log; exit 1; }
 
-$(eval $(call stamp,floorplan,$(BUILD)/2_scan.odb $(BUILD)/2_scan_area.txt flow/floorplan.py flow/settings.py flow/floorplan.tcl flow/settings.tcl,$(LAYOUT)))
+# hme sizes its outline from the scan netlist's area. A grade that keeps
+# hme's outline names it in FIXED_PLAN.
+ifeq ($(FIXED_PLAN),)
+plan_outline = python3 flow/floorplan.py $(BUILD)/2_scan_area.txt $(BUILD)/floorplan_plan.tcl
+else
+plan_outline = cp $(FIXED_PLAN) $(BUILD)/floorplan_plan.tcl
+endif
+$(eval $(call stamp,floorplan,$(BUILD)/2_scan.odb $(BUILD)/2_scan_area.txt flow/floorplan.py flow/settings.py flow/floorplan.tcl flow/settings.tcl $(GRADE_SETTINGS) $(FIXED_PLAN),$(LAYOUT)))
 $(BUILD)/3_floorplan.odb: $(STAMPS)/floorplan
-	python3 flow/floorplan.py $(BUILD)/2_scan_area.txt $(BUILD)/floorplan_plan.tcl
+	$(plan_outline)
 	$(LAYOUT) flow/floorplan.tcl > $(LOGS)/3_floorplan.log 2>&1 || { tail -30 $(LOGS)/3_floorplan.log; exit 1; }
 
-$(eval $(call stamp,pins,$(BUILD)/3_floorplan.odb $(BUILD)/synth.v flow/pins.py flow/settings.py flow/pins.tcl flow/settings.tcl,$(LAYOUT)))
+$(eval $(call stamp,pins,$(BUILD)/3_floorplan.odb $(BUILD)/synth.v flow/pins.py flow/settings.py flow/pins.tcl flow/settings.tcl $(GRADE_SETTINGS),$(LAYOUT)))
 $(BUILD)/4_pins.odb: $(STAMPS)/pins
 	python3 flow/pins.py $(BUILD)/synth.v $(BUILD)/floorplan_plan.tcl $(BUILD)/pin_plan.tcl
 	$(LAYOUT) flow/pins.tcl > $(LOGS)/4_pins.log 2>&1 || { tail -30 $(LOGS)/4_pins.log; exit 1; }
 
-$(eval $(call stamp,grid,$(BUILD)/4_pins.odb flow/pdn.tcl flow/settings.tcl,$(LAYOUT)))
+$(eval $(call stamp,grid,$(BUILD)/4_pins.odb flow/pdn.tcl flow/settings.tcl $(GRADE_SETTINGS),$(LAYOUT)))
 $(BUILD)/5_pdn.odb: $(STAMPS)/grid
 	$(LAYOUT) flow/pdn.tcl > $(LOGS)/5_pdn.log 2>&1 || { tail -30 $(LOGS)/5_pdn.log; exit 1; }
 
-$(eval $(call stamp,place,$(BUILD)/5_pdn.odb $(FUNC_SDC) flow/place.tcl flow/scan_chains.tcl flow/libraries.tcl flow/settings.tcl,$(LAYOUT)))
+$(eval $(call stamp,place,$(BUILD)/5_pdn.odb $(FUNC_SDC) flow/place.tcl flow/scan_chains.tcl flow/libraries.tcl flow/settings.tcl $(GRADE_SETTINGS),$(LAYOUT)))
 $(BUILD)/6_place.def: $(STAMPS)/place
 	rm -f $(BUILD)/6_place_timing.rpt
 	SDC_FILE=$(FUNC_SDC) $(LAYOUT) flow/place.tcl > $(LOGS)/6_place.log 2>&1 || { tail -30 $(LOGS)/6_place.log; exit 1; }
 
 # Stages behind placement time both modes at both corners.
-TIMED := flow/libraries.tcl flow/modes.tcl flow/timing_summary.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
+TIMED := flow/libraries.tcl flow/modes.tcl flow/timing_summary.tcl flow/settings.tcl $(GRADE_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
 run_layout = $(LAYOUT) flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 || { tail -30 $(LOGS)/$(2).log; exit 1; }
 
 $(eval $(call stamp,cts,$(BUILD)/6_place.def flow/cts.tcl $(TIMED),$(LAYOUT)))
@@ -105,7 +119,7 @@ $(BUILD)/11_eco.odb: $(STAMPS)/eco
 	$(call run_layout,eco,11_eco)
 	@grep -E '^(timing |setup misses|before|after)' $(LOGS)/11_eco.log
 
-$(eval $(call stamp,final,$(BUILD)/11_eco.odb flow/fill.tcl flow/libraries.tcl flow/settings.tcl,$(LAYOUT)))
+$(eval $(call stamp,final,$(BUILD)/11_eco.odb flow/fill.tcl flow/libraries.tcl flow/settings.tcl $(GRADE_SETTINGS),$(LAYOUT)))
 $(BUILD)/final.def: $(STAMPS)/final
 	$(call run_layout,fill,12_final)
 
@@ -124,7 +138,7 @@ $(BUILD)/final.gds: $(STAMPS)/gds
 # An ECO on the closed database: Vt swaps of cells off the clock network, in
 # slack order, with no cell moved and no wire changed. It writes a database
 # of its own, so the closed design stays as make builds it.
-RECOVERY := build/hme_recovery
+RECOVERY := build/$(GRADE)_recovery
 recovery: $(RECOVERY)/final.gds
 
 $(eval $(call stamp,recovery,$(BUILD)/final.def eco/recovery.tcl flow/parasitics.tcl $(TIMED),$(LAYOUT)))
@@ -137,36 +151,41 @@ $(eval $(call stamp,recovery_gds,$(RECOVERY)/final.def flow/gds.py,$(KIT_LEFS) $
 $(RECOVERY)/final.gds: $(STAMPS)/recovery_gds
 	@$(call write_gds,$(RECOVERY)/final.def,$@,$(RECOVERY)/logs/gds.log)
 
-# Hand-off views for chip integration, from the recovered database. The
+# Hand-off views for chip integration, from each grade's recovered
+# database, in build/handoff/ and build/handoff_hme_fast/. The
 # timing views take a copy of the functional SDC without its port drivers,
 # because a driving cell on the clock port is counted into every arc of the
 # model. Each corner's view is written in a session of its own, and so are
 # the hand-off SDCs, whose port delays carry that corner's clock arrival.
 # They are committed in constraints/handoff/ and rewritten here.
-HANDOFF := build/handoff
+HANDOFF ?= build/handoff
 HANDOFF_SDC := constraints/handoff
 CORNERS := SS TT FF
-handoff_view = HANDOFF_DB=$(RECOVERY)/final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$(1) HANDOFF_LAYOUT=$(2) \
+handoff_view = HANDOFF_DB=$(RECOVERY)/final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_NAME=$(GRADE) HANDOFF_CORNER=$(1) HANDOFF_LAYOUT=$(2) \
 	$(LAYOUT) flow/handoff.tcl > $(HANDOFF)/logs/$(1).log 2>&1 || { tail -30 $(HANDOFF)/logs/$(1).log; exit 1; }
-handoff: $(RECOVERY)/final.gds
+handoff:
+	@$(MAKE) --no-print-directory GRADE=hme views
+	@$(MAKE) --no-print-directory GRADE=hme_fast views
+
+views: $(RECOVERY)/final.gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/logs $(HANDOFF_SDC)
-	cp $(RECOVERY)/final.gds $(HANDOFF)/hme.gds
+	cp $(RECOVERY)/final.gds $(HANDOFF)/$(GRADE).gds
 	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(HANDOFF)/views_func.sdc
 	$(call handoff_view,SS,1)
 	$(call handoff_view,TT,0)
 	$(call handoff_view,FF,0)
-	cp $(foreach corner,$(CORNERS),$(HANDOFF)/hme_func_$(corner).sdc $(HANDOFF)/hme_shift_$(corner).sdc) $(HANDOFF_SDC)/
-	@ls -l $(HANDOFF)/hme*
+	cp $(foreach corner,$(CORNERS),$(HANDOFF)/$(GRADE)_func_$(corner).sdc $(HANDOFF)/$(GRADE)_shift_$(corner).sdc) $(HANDOFF_SDC)/
+	@ls -l $(HANDOFF)/$(GRADE)*
 	@$(MAKE) --no-print-directory view-check
 
 # Load check of the hand-off views: the abstract and each corner's timing
 # view as the one instance of a netlist, timed with that corner's hand-off
 # SDC. Ports that the design leaves constant or unread have no arc.
 view-check:
-	python3 flow/allowed_ports.py signoff/hme_design.toml > $(HANDOFF)/no_arc_ports.txt
+	python3 flow/allowed_ports.py signoff/hme_common.toml > $(HANDOFF)/no_arc_ports.txt
 	@for corner in $(CORNERS); do \
-		VIEW_DIR=$(HANDOFF) VIEW_CORNER=$$corner VIEW_SDC=$(HANDOFF)/hme_func_$$corner.sdc VIEW_LIB=$(HANDOFF)/hme_$$corner.lib \
+		VIEW_DIR=$(HANDOFF) VIEW_NAME=$(GRADE) VIEW_CORNER=$$corner VIEW_SDC=$(HANDOFF)/$(GRADE)_func_$$corner.sdc VIEW_LIB=$(HANDOFF)/$(GRADE)_$$corner.lib \
 		VIEW_NO_ARC=$(HANDOFF)/no_arc_ports.txt $(LAYOUT) flow/view_check.tcl > $(HANDOFF)/logs/view_check_$$corner.log 2>&1; \
 		status=$$?; grep -E '^(FAIL|worst slack|view check)' $(HANDOFF)/logs/view_check_$$corner.log || tail -5 $(HANDOFF)/logs/view_check_$$corner.log; \
 		test $$status -eq 0 || exit 1; \
@@ -199,12 +218,22 @@ define run_parts
 	test $$failed -eq 0
 endef
 
-# Whole sign-off from a clean checkout, then the project's own checks. It
-# runs outside CI, one at a time on this machine.
-SIGNOFF_PARTS := signoff-run critical-paths scan-sim xcheck clock-report check-floorplan vt-mix \
+# Whole sign-off from a clean checkout, then the project's own checks, for
+# both grades. It runs outside CI, one at a time on this machine.
+SIGNOFF_PARTS := release-def signoff-run critical-paths scan-sim xcheck clock-report check-floorplan vt-mix \
 	recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix
-signoff: gds recovery
-	$(call run_parts,$(SIGNOFF_PARTS))
+FAST_PARTS := $(addprefix fast-,signoff-run critical-paths scan-sim xcheck clock-report check-floorplan vt-mix ir-check \
+	recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix)
+signoff: gds recovery fast-gds fast-recovery
+	$(call run_parts,$(SIGNOFF_PARTS) $(FAST_PARTS))
+
+fast-%:
+	@$(MAKE) --no-print-directory GRADE=hme_fast $*
+
+# Release 1.0 rebuilds bit for bit: the final DEFs of hme and its recovery
+# keep the SHA-256 that the release run gave them.
+release-def:
+	sha256sum --check runs/release_1.0.sha256
 
 # make signoff RECORD=--record writes the run's figures to runs/signoff.csv,
 # which later runs are held to. RELEASE=--release applies the release bars,
@@ -212,20 +241,25 @@ signoff: gds recovery
 RECORD ?=
 RELEASE ?=
 signoff-run:
-	signoff run signoff/hme.toml --out build/signoff/hme $(RECORD) $(RELEASE)
+	signoff run signoff/$(GRADE).toml --out build/signoff/$(GRADE) $(RECORD) $(RELEASE)
 
 recovery-run:
-	signoff run signoff/hme_recovery.toml --out build/signoff/hme_recovery $(RECORD) $(RELEASE)
+	signoff run signoff/$(GRADE)_recovery.toml --out build/signoff/$(GRADE)_recovery $(RECORD) $(RELEASE)
 
 # The ten worst setup endpoints at SS and hold endpoints at FF in mode func,
 # as the sign-off run ranks them, with their paths on its extracted wires
-critical_paths = TIMING_CORNERS=$(1) PATHS_CHECK=$(2) PATHS_DB=$(BUILD)/final.odb PATHS_SIGNOFF_DIR=build/signoff/hme \
+critical_paths = TIMING_CORNERS=$(1) PATHS_CHECK=$(2) PATHS_DB=$(BUILD)/final.odb PATHS_SIGNOFF_DIR=build/signoff/$(GRADE) \
 	PATHS_REPORT=$(BUILD)/critical_paths_$(2).txt $(LAYOUT) flow/critical_paths.tcl > $(LOGS)/critical_paths_$(2).log 2>&1 \
 	|| { tail -30 $(LOGS)/critical_paths_$(2).log; exit 1; }
 critical-paths:
 	$(call critical_paths,slow,max)
 	$(call critical_paths,fast,min)
 	@cat $(BUILD)/critical_paths_max.txt $(BUILD)/critical_paths_min.txt
+
+# The grade's own bar on sign-off's static IR drop, where it is tighter than
+# the specification's, because the chip grid above it takes the rest
+ir-check:
+	python3 flow/ir_check.py build/signoff/$(GRADE)/report.json $(IR_LIMIT_PERCENT)
 
 recovery-scan-sim:
 	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(RECOVERY)/final.v
@@ -236,6 +270,21 @@ recovery-clock-report:
 recovery-vt-mix:
 	@$(MAKE) --no-print-directory vt-mix LAYOUT_FILE=$(RECOVERY)/final.def
 
+# Static drop of this grade's grid on any layout, for judging grid settings:
+# make fast-grid-drop GRID_DB=build/hme/final.odb
+GRID_DB ?= $(BUILD)/final.odb
+grid-drop:
+	GRID_DB=$(GRID_DB) $(LAYOUT) flow/grid_drop.tcl > $(LOGS)/grid_drop.log 2>&1 || { tail -30 $(LOGS)/grid_drop.log; exit 1; }
+	@grep -E '^(Net|Total power|Percentage drop)' $(LOGS)/grid_drop.log
+
+# Every setup miss at SS of a routed layout under this grade's SDC, by unit:
+# make fast-negative-endpoints ENDPOINTS_DB=build/hme/final.odb
+ENDPOINTS_DB ?= $(BUILD)/final.odb
+negative-endpoints:
+	TIMING_CORNERS=slow PATHS_DB=$(ENDPOINTS_DB) PATHS_REPORT=$(BUILD)/negative_endpoints.txt $(LAYOUT) flow/negative_endpoints.tcl \
+		> $(LOGS)/negative_endpoints.log 2>&1 || { tail -30 $(LOGS)/negative_endpoints.log; exit 1; }
+	@sed -n '/^unit/,$$p' $(BUILD)/negative_endpoints.txt
+
 # Checks
 ci-flow: $(BUILD)/6_place.def
 	SDC_FILE=$(FUNC_SDC) $(LAYOUT) flow/checks.tcl > $(LOGS)/checks_func.log 2>&1; status=$$?; grep -E "^(FAIL|flow checks)" $(LOGS)/checks_func.log; exit $$status
@@ -244,14 +293,15 @@ ci-flow: $(BUILD)/6_place.def
 equiv: $(BUILD)/6_place.def
 	$(PROVE) $(BUILD)/6_place.v $(BUILD)/equiv > $(LOGS)/equiv.log 2>&1; status=$$?; tail -3 $(LOGS)/equiv.log; exit $$status
 
-check-floorplan: $(BUILD)/6_place.def
-	python3 flow/check_floorplan.py $(BUILD)/6_place.def
+check-floorplan: $(BUILD)/6_place.def $(if $(FIXED_PLAN),build/hme/6_place.def)
+	python3 flow/check_floorplan.py $(BUILD)/6_place.def $(if $(FIXED_PLAN),--same-outline build/hme/6_place.def)
 
 early: $(BUILD)/6_place.def
-	signoff run signoff/hme.toml --early $(BUILD)/6_place.def --out build/signoff-early
+	signoff run signoff/$(GRADE).toml --early $(BUILD)/6_place.def --out build/signoff-early/$(GRADE)
 
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 signoff-ci:
-	signoff run signoff/hme.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
+	signoff run signoff/$(GRADE).toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff-ci/$(GRADE)
 
 # Layout picture, drawn by OpenROAD because the layout tool draws none
 image: doc/hme_placed.png
@@ -262,7 +312,8 @@ image-routed: runs/hme_routed.png
 runs/hme_routed.png: $(BUILD)/final.def flow/image_routed.tcl
 	IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image_routed.tcl > $(LOGS)/image_routed.log 2>&1
 
-CI_PARTS := signoff-ci ci-flow early equiv scan-sim check-floorplan xcheck
+CI_PARTS := signoff-ci ci-flow early equiv scan-sim check-floorplan xcheck \
+	fast-signoff-ci fast-ci-flow fast-early fast-check-floorplan
 ci:
 	$(call run_parts,$(CI_PARTS))
 

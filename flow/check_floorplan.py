@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the placed hme DEF and the flow settings to the floorplan targets."""
+"""Holds a placed DEF of hme or hme_fast and the flow settings to the floorplan targets."""
 
 import argparse
 import os
@@ -61,6 +61,7 @@ def read_def(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
+    parser.add_argument("--same-outline", metavar="DEF", help="a grade that keeps this DEF's outline and pins, whose utilization is only reported")
     args = parser.parse_args()
 
     settings = read_settings()
@@ -87,9 +88,18 @@ def main():
     cell_area = sum(sizes[item[1]][0] * sizes[item[1]][1] for item in cells if item[1] in sizes)
     macro_area = sum(sizes[item[1]][0] * sizes[item[1]][1] for item in macros)
     utilization = (cell_area + macro_area) / core_area
-    target = settings["target_utilization"]
-    check("utilization", abs(utilization - target) <= 0.02,
-          f"{100 * utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2, target {100 * target:.0f}% +-2)")
+    if args.same_outline:
+        print(f"utilization: {100 * utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2)")
+        reference_die, _, reference_pins, _, _, _ = read_def(args.same_outline)
+        check("same outline", die == reference_die, f"{die_width:.2f} x {die_height:.2f} um against {args.same_outline}")
+        def places(pin_list):
+            return {(name, use, tuple(sorted(layers)), position) for name, use, layers, position in pin_list}
+        differing = sorted({pin[0] for pin in places(reference_pins) ^ places(pins)})
+        check("same pins", not differing, f"{len(pins)} pins at the same places and on the same layers, {len(differing)} differ {differing[:3]}")
+    else:
+        target = settings["target_utilization"]
+        check("utilization", abs(utilization - target) <= 0.02,
+              f"{100 * utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2, target {100 * target:.0f}% +-2)")
 
     # Macros on the north edge, in order, facing their channels
     check("macro count", len(macros) == 8, f"{len(macros)} register-file macros")

@@ -16,7 +16,7 @@ if {[info exists ::env(CLOCK_EXTRACT)] && $::env(CLOCK_EXTRACT)} {
 # Register latencies
 # The helper that the SDC sources gives each register's latency as the mean
 # of its early and late arrival, which is what the port budgets count from.
-set limits {clk 44.45 hclk 100.0}
+set limits $port_register_limits
 set report [open $::env(CLOCK_REPORT) w]
 set failed 0
 foreach {clock limit} $limits {

@@ -69,3 +69,15 @@ set place_seed 1
 set sdc_hold_uncertainty 8
 set register_file_hold_margin 25
 set register_file_eco_margin 12
+set register_file_input_buffers 0
+set register_file_input_buffer BUFx2_ASAP7_75t_R
+
+# Clock report (ps)
+# Port registers against the mean arrival, 5% of each clock's period
+set port_register_limits {clk 44.45 hclk 100.0}
+
+# Speed grade
+# A grade other than hme reads its own settings after these.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}

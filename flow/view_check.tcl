@@ -12,7 +12,7 @@ proc fail {text} {
 # Views, and the kit's buffers for the SDC's port drivers
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 read_lef $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $views/hme.lef
+read_lef $views/$::env(VIEW_NAME).lef
 read_liberty $kit/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
 read_liberty $::env(VIEW_LIB)
 

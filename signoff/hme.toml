@@ -1,4 +1,4 @@
-include = ["signoff/hme.limits.toml", "signoff/hme_design.toml"]
+include = ["signoff/hme.limits.toml", "signoff/hme_design.toml", "signoff/hme_common.toml"]
 
 [files]
 synth = "build/hme/synth.v"

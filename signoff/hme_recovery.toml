@@ -1,5 +1,5 @@
 # Leakage recovery of the closed hme, held to the same limits
-include = ["signoff/hme.limits.toml", "signoff/hme_design.toml"]
+include = ["signoff/hme.limits.toml", "signoff/hme_design.toml", "signoff/hme_common.toml"]
 
 [files]
 synth = "build/hme/synth.v"
