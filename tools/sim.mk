@@ -1,10 +1,10 @@
 # Simulation of hme: the top-level testbench and the four-state check
 
-SIM_BUILD := build/tb
+SIM_BUILD := build/tb$(if $(filter-out hme,$(GRADE)),_$(GRADE))
 BENCH_TOP := hme_tb
 BENCH_BIN := $(SIM_BUILD)/verilated/$(BENCH_TOP)
 
-design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+design_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_FILE)")); print($(1))')
 BENCH_RUNS := $(call design_field,";".join(d["bench"]["plusargs"]).replace(" ", "@"))
 CLK_PERIOD_NS := $(call design_field,d["clocks"][0]["period_ns"])
 
@@ -51,9 +51,9 @@ xcheck:
 # Scan shift through every chain of the stitched netlist: make scan-sim
 # SCAN_NETLIST=build/hme/6_place.v. By default it takes the newest netlist
 # that the layout flow wrote after the stitch.
-SCAN_BUILD := build/scan
-SCAN_NETLIST ?= $(firstword $(shell ls -t build/hme/[6-9]_*.v build/hme/final.v 2>/dev/null))
-SCAN_CHAINS ?= build/hme/scan_chains.txt
+SCAN_BUILD := build/scan$(if $(filter-out hme,$(GRADE)),_$(GRADE))
+SCAN_NETLIST ?= $(firstword $(shell ls -t $(BUILD)/[6-9]_*.v $(BUILD)/final.v 2>/dev/null))
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 SCAN_CELLS := $(SCAN_BUILD)/cells/asap7_cells.v
 
 .PHONY: scan-sim
@@ -63,7 +63,7 @@ $(SCAN_CELLS): tb/kit_cell_models.py
 	python3 tb/kit_cell_models.py $(PLATFORM_DIR) $@
 
 scan-sim: $(SCAN_CELLS)
-	@test -f "$(SCAN_NETLIST)" || { echo "scan-sim: FAIL (no stitched netlist in build/hme)"; exit 1; }
+	@test -f "$(SCAN_NETLIST)" || { echo "scan-sim: FAIL (no stitched netlist in $(BUILD))"; exit 1; }
 	@test -f $(SCAN_CHAINS) || { echo "scan-sim: FAIL ($(SCAN_CHAINS) is missing)"; exit 1; }
 	@echo "scan-sim: $(SCAN_NETLIST) with $(SCAN_CHAINS)"
 	@start=$$(date +%s); \
