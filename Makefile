@@ -24,7 +24,7 @@ export GRADE_SETTINGS
 export FLOW_DIR := flow
 export BUILD_DIR := $(BUILD)
 
-.PHONY: release-def ir-check grid-drop negative-endpoints views synth scan floorplan pins grid place cts repair groute route eco final gds recovery handoff view-check ci-flow equiv check-floorplan early signoff-ci ci image image-routed clock-report vt-mix signoff signoff-run critical-paths recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix FORCE
+.PHONY: release-def ir-check recovery-ir-check grid-drop negative-endpoints views synth scan floorplan pins grid place cts repair groute route eco final gds recovery handoff view-check ci-flow equiv check-floorplan early signoff-ci ci image image-routed clock-report vt-mix signoff signoff-run critical-paths recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix FORCE
 
 synth: $(BUILD)/synth.v
 scan: $(BUILD)/2_scan.odb
@@ -223,7 +223,7 @@ endef
 SIGNOFF_PARTS := release-def signoff-run critical-paths scan-sim xcheck clock-report check-floorplan vt-mix \
 	recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix
 FAST_PARTS := $(addprefix fast-,signoff-run critical-paths scan-sim xcheck clock-report check-floorplan vt-mix ir-check \
-	recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix)
+	recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix recovery-ir-check)
 signoff: gds recovery fast-gds fast-recovery
 	$(call run_parts,$(SIGNOFF_PARTS) $(FAST_PARTS))
 
@@ -260,6 +260,9 @@ critical-paths:
 # the specification's, because the chip grid above it takes the rest
 ir-check:
 	python3 flow/ir_check.py build/signoff/$(GRADE)/report.json $(IR_LIMIT_PERCENT)
+
+recovery-ir-check:
+	python3 flow/ir_check.py build/signoff/$(GRADE)_recovery/report.json $(IR_LIMIT_PERCENT)
 
 recovery-scan-sim:
 	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(RECOVERY)/final.v
@@ -313,7 +316,7 @@ runs/hme_routed.png: $(BUILD)/final.def flow/image_routed.tcl
 	IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image_routed.tcl > $(LOGS)/image_routed.log 2>&1
 
 CI_PARTS := signoff-ci ci-flow early equiv scan-sim check-floorplan xcheck \
-	fast-signoff-ci fast-ci-flow fast-early fast-check-floorplan
+	fast-signoff-ci fast-ci-flow fast-early fast-equiv fast-check-floorplan
 ci:
 	$(call run_parts,$(CI_PARTS))
 
