@@ -47,12 +47,15 @@ Figures
    * - Hold, FF (worst, and at the register-file inputs)
      - +6.9 ps, +29.7 ps
      - +6.9 ps, +29.4 ps
-   * - Clock skew, port registers against the mean (SS)
-     - 12.1 ps, 7.4 ps
-     - 12.1 ps, 7.4 ps
-   * - Placed cells, utilization
-     - 55,742, 57.0%
-     - 55,742, 57.0%
+   * - Clock skew and mean insertion of clk, port registers against the mean (SS, final clock report)
+     - 11.2 ps, 236.2 ps, -3.4 to +4.7 ps
+     - 11.2 ps, 236.2 ps, -3.4 to +4.7 ps
+   * - Port skew (SS, sign-off)
+     - 5.6 ps
+     - 5.6 ps
+   * - Placed cells, utilization (cells and macros over the core, then with the tap cells too)
+     - 55,742, 56.5%, 57.0%
+     - 55,742, 56.5%, 57.0%
    * - Power at TT, static IR drop
      - 79.4 mW, 2.51%
      - 79.3 mW, 2.51%
