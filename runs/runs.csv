@@ -13,3 +13,8 @@ signoff_74f2b5d,sign-off (recorded),34.5,0.0,6.9,0,0,11148,55742,74f2b5d,closure
 recovery_74f2b5d,recovery ECO sign-off (recorded),25.7,0.0,6.9,0,0,11148,55742,74f2b5d,closure.rst
 release_dcbcb75,sign-off (release 1.0; --release),34.5,0.0,6.9,0,0,11148,55742,dcbcb75,release.rst
 recovery_release_dcbcb75,recovery ECO sign-off (release 1.0; --release),25.7,0.0,6.9,0,0,11148,55742,dcbcb75,release.rst
+hme_released_at_833_4d9218d,release 1.0 routed database timed at 833 ps (own extraction; no repair),-28.1,-553.7,,,,11148,55742,4d9218d,hme_fast.rst
+hme_fast_placement_4d9218d,global placement (hme_fast at 833 ps),77.5,0.0,-10.2,,,10992,53628,4d9218d,hme_fast.rst
+hme_fast_groute_4d9218d,global route (hme_fast),52.6,0.0,6.5,0,,11324,58293,4d9218d,hme_fast.rst
+signoff_hme_fast_4d9218d,sign-off (hme_fast; recorded),58.8,0.0,5.3,0,0,11324,58293,4d9218d,hme_fast.rst
+recovery_hme_fast_4d9218d,recovery ECO sign-off (hme_fast; recorded),25.8,0.0,5.3,0,0,11324,58293,4d9218d,hme_fast.rst

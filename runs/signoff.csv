@@ -13,6 +13,34 @@ hme,setup_slack_ns,0.034453
 hme,synth_cells,49798
 hme,timed_endpoints,75934
 hme,wire_length_um,267792
+hme_fast,bench_ctu_cycles,1152
+hme_fast,cell_area_um2,9433.99
+hme_fast,core_area_um2,19744.2
+hme_fast,die_area_um2,20393.9
+hme_fast,excepted_endpoints,30656
+hme_fast,exceptions,13
+hme_fast,hold_slack_ns,0.005317
+hme_fast,max_delays_ns,7.833
+hme_fast,period_ns,0.833
+hme_fast,power_mw,83.887
+hme_fast,setup_slack_ns,0.05876
+hme_fast,synth_cells,50421
+hme_fast,timed_endpoints,75934
+hme_fast,wire_length_um,280812
+hme_fast_recovery,bench_ctu_cycles,1152
+hme_fast_recovery,cell_area_um2,9433.99
+hme_fast_recovery,core_area_um2,19744.2
+hme_fast_recovery,die_area_um2,20393.9
+hme_fast_recovery,excepted_endpoints,30656
+hme_fast_recovery,exceptions,13
+hme_fast_recovery,hold_slack_ns,0.005317
+hme_fast_recovery,max_delays_ns,7.833
+hme_fast_recovery,period_ns,0.833
+hme_fast_recovery,power_mw,83.6055
+hme_fast_recovery,setup_slack_ns,0.025814
+hme_fast_recovery,synth_cells,50421
+hme_fast_recovery,timed_endpoints,75934
+hme_fast_recovery,wire_length_um,280812
 hme_recovery,bench_ctu_cycles,1152
 hme_recovery,cell_area_um2,9258.21
 hme_recovery,core_area_um2,19744.2
