@@ -1,7 +1,7 @@
 Laugharne-HME design review
 ===========================
 
-The plan was reviewed against the requirements before any design work, and again later for cases of ordering, slots and resets. Each row gives the case that failed on the plan as first written, how the design now handles it, and the test or run that shows it. The tests are runs of the top-level testbench (``+test=NAME``) unless another script is named.
+The plan was reviewed against the requirements before any design work, again later for cases of ordering, slots and resets, and once more for the faster grade ``hme_fast`` (R17 to R21). Each row gives the case that failed on the plan as first written, how the design now handles it, and the test or run that shows it. The tests are runs of the top-level testbench (``+test=NAME``) unless another script is named.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,28 @@ The plan was reviewed against the requirements before any design work, and again
      - serious
      - The oldest request is retired with ``ERR.TIMEOUT`` after 4,096 cycles with no accepted beat.
      - ``timeout``
+   * - R17
+     - The outline script sizes the faster grade's die from its own netlist. A netlist 1% larger than hme's needs a core 99.36 um high, and the die becomes 203.04 x 101.52 um (20,613 um2), over the 20,395 um2 goal, with the south pins moved about 1 um at the east end.
+     - serious
+     - ``hme_fast`` takes hme's outline as a fixed input (``flow/hme_fast/floorplan_plan.tcl``), and its pins are placed from it as for hme. Its utilization is reported, not held to 54%.
+     - ``make fast-check-floorplan``, which holds outline, pin places and pin layers equal to hme's placed DEF and failed once on a copy with one pin moved by 48 nm and once on one with a taller die; sign-off's goals check on ``die_area_um2``.
+   * - R18
+     - The plan lists ten critical paths at 833 ps from the release's ranking, takes the initial hash for the row-hash loop, and misses two column-state paths, so endpoints up to +56 ps at 889 ps go uncounted.
+     - serious
+     - The released routed database of hme was timed once with the faster grade's SDC, and every endpoint that misses is listed by unit. The list is the work list, and any endpoint still negative at global route could take an RTL change.
+     - ``flow/negative_endpoints.tcl`` on hme's routed database (60 misses: 14 column hash, 5 initial hash, 41 at ``mat_ready``), in the faster grade's run record; ``make fast-critical-paths`` at sign-off.
+   * - R19
+     - At about 85 mW the chip grid above the block drops about 0.52%, and the block's own drop, scaled from 1.0's 2.51%, is about 2.68%, so the two add up to more than the 3% per rail.
+     - serious
+     - The faster grade has M7 straps at 10.8 um under every M8 strap, twice as many as hme, with the M8 and M9 straps and pins unchanged. The project holds its own drop to 2.48%, and the integration notes give the chip's share for each grade.
+     - ``make fast-ir-check`` on sign-off's IR figure of ``hme_fast``, which failed once on hme's own report (2.51%); the integration notes.
+   * - R20
+     - A change for the faster grade in a file that hme builds from (RTL, ``flow/settings.tcl``, the synthesis script or ``constraints/func.sdc``) changes hme's netlist, so its final DEF no longer equals the release's, and only a whole sign-off would show it.
+     - serious
+     - The faster grade has its own SDC, settings, design file and outline. Shared scripts changed only where hme's build is shown to come out identical. ``make signoff`` first checks the SHA-256 of both final DEFs of release 1.0.
+     - ``make release-def`` in ``make signoff``, which failed once on a DEF with one coordinate changed; the record checks of ``hme`` and ``hme_recovery``.
+   * - R21
+     - Placement read 13 to 41 ps better than sign-off on release 1.0, so a placement gate at -42 ps points to -55 to -83 ps at sign-off. 5% of 833 ps is 41.65 ps, which the plan rounded up to 41.7 ps.
+     - minor
+     - The faster grade is judged at global route against the repair margins, and its port-register limit is 41.6 ps.
+     - The run table's rows of ``hme_fast`` at placement, global route and sign-off; the clock report of ``hme_fast``.

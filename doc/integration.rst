@@ -1,7 +1,7 @@
 Laugharne-HME integration notes
 ===============================
 
-hme is one flat ASAP7 macro of 201.96 x 100.98 um that runs the hash block-matching engine of one encoder core at 1.125 GHz. The chip places four of them, each abutting its hash-table manager on the south edge. The function and the port behaviour are on the interface page, and the design itself in the specification.
+hme is one flat ASAP7 macro of 201.96 x 100.98 um that runs the hash block-matching engine of one encoder core at 1.125 GHz. Its faster grade ``hme_fast`` runs the same design at 1.2 GHz in the same outline, and the last section but one says what differs. The chip places four engines, each abutting its hash-table manager on the south edge. The function and the port behaviour are on the interface page, and the design itself in the specification.
 
 Unless another run is named, the figures come from the release run recorded in the run record of release 1.0.
 
@@ -251,8 +251,56 @@ The chip allots the block at most 25% SLVT and at least 35% RVT among its placed
 
 The recovery swaps cells off the clock network to the next slower flavour where slack allows, and moves no cell and no wire.
 
+The faster grade hme_fast
+-------------------------
+
+``hme_fast`` is the same block with ``clk`` at 1.2 GHz (833 ps), and it drops into the same place as hme. Its outline, its pins with their places and layers, its M8 and M9 power pins and its abstract's obstructions are hme's, and so are the function, the modes, the resets, the scan chains and the port budgets as delays outside the block. The macro and its Liberty cell are both named ``hme``, so a chip takes one grade or the other. ``make handoff`` writes the faster grade's views into ``build/handoff_hme_fast/`` (``hme_fast.gds``, ``.lef``, ``.v``, ``.def``, ``.spef`` and ``hme_fast_SS.lib`` to ``hme_fast_FF.lib``) and its SDCs into ``constraints/handoff/hme_fast_MODE_CORNER.sdc``, from its recovered database. The figures below come from the faster grade's run record and from the final clock report of its recovered layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - hme
+     - hme_fast
+   * - ``clk`` period in mode ``func``
+     - 889 ps
+     - 833 ps
+   * - ``clk`` insertion, mean at SS, TT and FF
+     - 236.2, 175.6 and 142.0 ps
+     - 237.1, 175.7 and 141.8 ps
+   * - ``clk`` skew at SS
+     - 11.2 ps
+     - 12.4 ps
+   * - ``hclk`` insertion, mean at SS, TT and FF
+     - 140.3, 102.2 and 81.0 ps
+     - 122.4, 90.3 and 73.0 ps
+   * - Port registers against the mean arrival, worst at any corner
+     - 4.9 ps, limit 44 ps
+     - 5.3 ps, limit 41.6 ps
+   * - Power at TT, workload activity
+     - 79.4 mW
+     - 83.9 mW
+   * - Block's static IR drop, worst rail, every M9 strap fed
+     - 2.51%
+     - 2.08%
+   * - Left to the chip's grid and bumps of the 3% per rail
+     - 0.49% (3.4 mV at 0.70 V)
+     - 0.92% (6.4 mV at 0.70 V)
+   * - SLVT, LVT and RVT after recovery
+     - 1.2%, 4.5% and 94.3%
+     - 1.9%, 4.8% and 93.3%
+   * - Standard-cell leakage at SS, before and after recovery
+     - 241 and 165 uW
+     - 317 and 191 uW
+
+The port delays of the faster grade's hand-off SDCs carry its own mean arrivals, and its timing views carry its clock insertion, so the chip's tree for ``clk`` must lead the block's pin by about 237 ps at SS and 142 ps at FF, as for hme. ``hclk`` arrives about 18 ps earlier in the faster grade at SS, since its tree was built anew.
+
+The chip's grid above the block dropped 0.49% at hme's 79.4 mW, so it drops about 0.52% at the faster grade's 83.9 mW, which fits in the 0.92% left. The faster grade reaches that with twice the M7 straps below its pins (every 10.8 um), while its M8 and M9 pins stay where hme has them. A check of the project holds its own drop to 2.48%, so that the sum stays within 3% at the plan's share for the chip. The faster grade draws more power and leaks more than hme, because synthesis and repair at 833 ps take 4.6% more cells and more of the faster flavours. After recovery it still lies far inside the chip's Vt budget.
+
 Not checked and open
 --------------------
+
+For both grades:
 
 - The IR drop was judged with every M9 strap fed, as said above.
 - The register-file paths, power and IR rest on typical-only views.

@@ -276,3 +276,25 @@ RTL freeze
 ----------
 
 The RTL is frozen as it stands since commit 186790f. That RTL passes the testbench, coverage, the mutant bars and the scan shift simulation, and the whole routed sign-off runs from commit b001d34 on were made on it. The outline that 54% gives from its synthesis (49,798 cells, about 8,700 um2 after the scan flop swap, with 1,890 um2 of macros) is fixed: a die of 201.96 x 100.98 um (20,394 um2) around a core of 199.80 x 98.82 um. From here on an RTL change needs a reason from a sign-off report, a review finding or a failing test.
+
+Speed grade hme_fast
+--------------------
+
+``hme_fast`` is the same block with ``clk`` at 1.2 GHz (833 ps) at the same SS corner. The RTL, the macros, the outline, the pins, the M8 and M9 power pins, the modes, the uncertainties and scan shift at 200 MHz are those of hme, so the faster grade drops into the same place in the chip. The port budgets keep their absolute figures (356, 444 and 900 ps outside the block), so the block's own share of each ``clk`` port path loses the 56 ps that the period loses. After the 27 ps of uncertainty, 450 ps are left inside for the hash-table manager's interfaces and 362 ps for ``mat_ready`` and the match stream. At four lanes a CTU still takes 1,152 cycles, which is 1,042,000 CTUs per second.
+
+The faster grade has its own design file (``hme_fast.json``), functional SDC (``constraints/hme_fast/func.sdc``), settings (``flow/hme_fast/settings.tcl``, read after the shared ones) and outline (``flow/hme_fast/floorplan_plan.tcl``). It builds into ``build/hme_fast/`` with ``make fast-TARGET`` and shares the shift-mode SDC. Its outline is the released one, not sized again from its own netlist, and the pins are placed from it by the same script, so they land exactly where hme's do (review finding R17). Release 1.0 must still rebuild bit for bit, so the shared scripts change only where hme's build comes out identical, and ``make signoff`` checks that the final DEFs of hme and its recovery keep the SHA-256 of the release (``runs/release_1.0.sha256``, review finding R20).
+
+Timing
+^^^^^^
+
+Timed at 833 ps on its own extracted wires, the released layout of hme misses at 60 endpoints, by up to 28 ps (the faster grade's run record). Fourteen are in the column hash, in the roll adders and in the first product behind the row-hash registers, where three hold buffers for the row-hash buffer's write data sit on the shared branch. Five are in the initial hash of the row hash, outside its loop. The other 41 start at ``mat_ready``, whose buffer tree reaches the load enables of the match skid buffer.
+
+The faster grade closes all of them in the flow, with the same RTL. Synthesis and repair aim at 833 ps and take faster flavours where they need them. Each register-file input gets a buffer of its own ahead of repair, so hold repair pads only the short net between that buffer and the macro and never a branch that other logic shares. The row-hash loop stays one cycle. Since no endpoint was left negative at global route, none of the RTL changes that the plan allowed (a third column-roll stage, a stage in the initial hash or the addend pipeline, a match skid buffer on a registered ready) was made.
+
+Port registers must reach within 41.6 ps of the mean clock arrival, which is 5% of 833 ps rounded down (review finding R21).
+
+Power grid
+^^^^^^^^^^
+
+The chip's grid above the block dropped 0.49% of the supply at release 1.0's 79.4 mW, and it drops more in proportion to the faster grade's higher power, so the block's own static drop is held to 2.48% and not to the 3% limit (review finding R19). The faster grade therefore has twice the M7 straps, at 10.8 um under every M8 strap, while the M8 and M9 straps and pins stay as they are. The M7 straps carry the current from M8 down to the M6 mesh. ``make grid-drop GRID_DB=build/hme/final.odb`` reads 2.37% on VDD and 3.03% on VSS at 102 mW with hme's grid, by the layout tool's own analysis at the slow corner, and ``make fast-grid-drop`` on the same database reads 1.72% and 2.20% with the faster grade's grid at 109 mW.
+
