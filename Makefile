@@ -311,8 +311,8 @@ image: doc/hme_placed.png
 doc/hme_placed.png: $(BUILD)/6_place.def flow/image.tcl
 	IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(LOGS)/image.log 2>&1
 
-image-routed: runs/hme_routed.png
-runs/hme_routed.png: $(BUILD)/final.def flow/image_routed.tcl
+image-routed: runs/$(GRADE)_routed.png
+runs/$(GRADE)_routed.png: $(BUILD)/final.def flow/image_routed.tcl
 	IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image_routed.tcl > $(LOGS)/image_routed.log 2>&1
 
 CI_PARTS := signoff-ci ci-flow early equiv scan-sim check-floorplan xcheck \
