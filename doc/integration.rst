@@ -3,7 +3,7 @@ Laugharne-HME integration notes
 
 hme is one flat ASAP7 macro of 201.96 x 100.98 um that runs the hash block-matching engine of one encoder core at 1.125 GHz. Its faster grade ``hme_fast`` runs the same design at 1.2 GHz in the same outline, and the last section but one says what differs. The chip places four engines, each abutting its hash-table manager on the south edge. The function and the port behaviour are on the interface page, and the design itself in the specification.
 
-Unless another run is named, the figures come from the release run recorded in the run record of release 1.0.
+Unless another run is named, the figures come from the release runs of releases 1.0 and 1.1, which gave hme the same figures, as their run records show.
 
 Views
 -----

@@ -1,6 +1,92 @@
 Laugharne-HME release notes
 ===========================
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 125dc28. It adds ``hme_fast``, the same engine closed at 1.2 GHz in hme's outline with hme's pins, and its leakage recovery. hme and its recovery are those of release 1.0, rebuilt bit for bit. All four passed the whole sign-off with the release bars in one ``make signoff RELEASE=--release`` run from a clean checkout of that commit, followed by ``make handoff`` for both grades. The run record of release 1.1 gives the reports, the figures and the views' checksums, and the faster grade's run record its closure.
+
+Deliverables
+^^^^^^^^^^^^
+
+Release 1.0's deliverables stand unchanged, and the faster grade adds its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deliverable
+     - Where
+   * - GDS, abstract LEF, routed netlist and DEF, SPEF, and a Liberty timing view for each of SS, TT and FF, all of the recovered ``hme_fast``
+     - ``make handoff``, into ``build/handoff_hme_fast/`` as ``hme_fast.*``
+   * - Its constraints for each mode and corner, with the port budgets written out as numbers
+     - ``constraints/handoff/hme_fast_*.sdc``, written again by ``make handoff``
+   * - Its functional SDC (the shift SDC is hme's), settings, outline and design file
+     - ``constraints/hme_fast/func.sdc``, ``flow/hme_fast/``, ``hme_fast.json``
+   * - Its sign-off configurations, the recovery's with the [frozen] table
+     - ``signoff/hme_fast.toml``, ``signoff/hme_fast_recovery.toml``
+   * - The SHA-256 of release 1.0's final DEFs, which ``make signoff`` checks
+     - ``runs/release_1.0.sha256``
+
+Figures
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - hme_fast
+     - After recovery
+     - hme (release 1.0)
+   * - Setup, SS func
+     - +58.8 ps at 833 ps
+     - +25.8 ps
+     - +34.5 ps at 889 ps
+   * - Setup, SS shift
+     - +2,170 ps
+     - +2,126 ps
+     - +1,908 ps
+   * - Hold, FF (worst, and at the register-file inputs)
+     - +5.3 ps, +27.0 ps
+     - +5.3 ps, +27.0 ps
+     - +6.9 ps, +29.7 ps
+   * - Clock skew and mean insertion of clk, port registers against the mean (SS, final clock report)
+     - 12.4 ps, 237.1 ps, -3.9 to +5.3 ps
+     - 12.4 ps, 237.1 ps, -3.8 to +5.3 ps
+     - 11.2 ps, 236.2 ps, -3.4 to +4.7 ps
+   * - Port skew (SS, sign-off)
+     - 7.3 ps
+     - 7.3 ps
+     - 5.6 ps
+   * - Placed cells, utilization (cells and macros over the core, then with the tap cells too)
+     - 58,293, 57.4%, 57.9%
+     - 58,293, 57.4%, 57.9%
+     - 55,742, 56.5%, 57.0%
+   * - Power at TT, static IR drop
+     - 83.9 mW, 2.08%
+     - 83.6 mW, 2.08%
+     - 79.4 mW, 2.51%
+   * - SLVT, LVT, RVT
+     - 4.5%, 9.5%, 86.0%
+     - 1.9%, 4.8%, 93.3%
+     - 3.1%, 7.3%, 89.7% (1.2%, 4.5%, 94.3% after recovery)
+   * - Standard-cell leakage at SS
+     - 317 uW
+     - 191 uW
+     - 241 uW (165 uW after recovery)
+   * - Throughput
+     - 1,152 cycles per CTU, 1,042,000 CTUs/s
+     - the same
+     - 1,152 cycles per CTU, 977,000 CTUs/s
+
+Known limits
+^^^^^^^^^^^^
+
+Release 1.0's known limits below hold for both grades. In addition:
+
+- The faster grade's own IR bar of 2.48% rests on the plan's share for the chip's grid, scaled from 0.49% at 79.4 mW. The integration notes give what the chip may drop above each grade.
+- The testbench runs the faster grade's clock at 834 ps, since its 1 ps resolution rounds the half period. Cycle counts do not change.
+- Sign-off's equivalence of the recovered faster grade rests on random cycles for 10 of 46,066 compare points, as it did for hme's recovery with 8.
+
 Release 1.0
 -----------
 

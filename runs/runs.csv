@@ -18,3 +18,7 @@ hme_fast_placement_4d9218d,global placement (hme_fast at 833 ps),77.5,0.0,-10.2,
 hme_fast_groute_4d9218d,global route (hme_fast),52.6,0.0,6.5,0,,11324,58293,4d9218d,hme_fast.rst
 signoff_hme_fast_4d9218d,sign-off (hme_fast; recorded),58.8,0.0,5.3,0,0,11324,58293,4d9218d,hme_fast.rst
 recovery_hme_fast_4d9218d,recovery ECO sign-off (hme_fast; recorded),25.8,0.0,5.3,0,0,11324,58293,4d9218d,hme_fast.rst
+release_125dc28,sign-off (release 1.1; --release),34.5,0.0,6.9,0,0,11148,55742,125dc28,release_1_1.rst
+recovery_release_125dc28,recovery ECO sign-off (release 1.1; --release),25.7,0.0,6.9,0,0,11148,55742,125dc28,release_1_1.rst
+release_hme_fast_125dc28,sign-off (hme_fast; release 1.1; --release),58.8,0.0,5.3,0,0,11324,58293,125dc28,release_1_1.rst
+recovery_release_hme_fast_125dc28,recovery ECO sign-off (hme_fast; release 1.1; --release),25.8,0.0,5.3,0,0,11324,58293,125dc28,release_1_1.rst
