@@ -24,7 +24,7 @@ export GRADE_SETTINGS
 export FLOW_DIR := flow
 export BUILD_DIR := $(BUILD)
 
-.PHONY: release-def ir-check recovery-ir-check grid-drop negative-endpoints views synth scan floorplan pins grid place cts repair groute route eco final gds recovery handoff view-check ci-flow equiv check-floorplan early signoff-ci ci image image-routed clock-report vt-mix signoff signoff-run critical-paths recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix FORCE
+.PHONY: release-def ir-check recovery-ir-check grid-drop negative-endpoints register-file-inputs views synth scan floorplan pins grid place cts repair groute route eco final gds recovery handoff view-check ci-flow equiv check-floorplan early signoff-ci ci image image-routed clock-report vt-mix signoff signoff-run critical-paths recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix FORCE
 
 synth: $(BUILD)/synth.v
 scan: $(BUILD)/2_scan.odb
@@ -287,6 +287,12 @@ negative-endpoints:
 	TIMING_CORNERS=slow PATHS_DB=$(ENDPOINTS_DB) PATHS_REPORT=$(BUILD)/negative_endpoints.txt $(LAYOUT) flow/negative_endpoints.tcl \
 		> $(LOGS)/negative_endpoints.log 2>&1 || { tail -30 $(LOGS)/negative_endpoints.log; exit 1; }
 	@sed -n '/^unit/,$$p' $(BUILD)/negative_endpoints.txt
+
+# How each register-file input is driven: make fast-register-file-inputs
+INPUTS_DB ?= $(BUILD)/final.odb
+register-file-inputs:
+	INPUTS_DB=$(INPUTS_DB) $(LAYOUT) flow/register_file_inputs.tcl > $(LOGS)/register_file_inputs.log 2>&1 || { tail -30 $(LOGS)/register_file_inputs.log; exit 1; }
+	@sed -n '/^register-file inputs/,$$p' $(LOGS)/register_file_inputs.log
 
 # Checks
 ci-flow: $(BUILD)/6_place.def

@@ -34,7 +34,7 @@ The flow run
 The faster grade got its own SDC, settings and outline, and the run changed the flow only:
 
 - Synthesis and repair aim at 833 ps with the same scripts and margins as hme.
-- Every register-file input that logic drives gets a ``BUFx2`` of its own ahead of repair. That was 452 of the 1,072 macro inputs, since the other 620 are tied to a constant. In the final database each of the 452 is fed through its own buffer, with no hold cell behind it on 352 inputs, one on 20, two on 54 and three on 26. Hold repair can no longer pad a branch that other logic shares.
+- Every register-file input that logic drives gets a ``BUFx2`` of its own ahead of repair. That was 452 of the 1,072 macro inputs, since the other 620 are tied to a constant. In the final database each of the 452 is fed through its own buffer, with no hold cell behind it on 352 inputs, one on 20, two on 54 and three on 26 (``make fast-register-file-inputs``, run on the release build, whose final DEF equals this one). Hold repair can no longer pad a branch that other logic shares.
 - The M7 straps are at 10.8 um instead of 21.6 um.
 
 Global route had no overflow, and no endpoint was negative at any stage, so none of the RTL changes that the plan allowed was needed. The routed ECO stage found no miss and passed the layout through unchanged. Slacks in ps at SS (setup, func) and FF (hold), by the flow's own reports up to the ECO stage and by sign-off after it:
@@ -71,7 +71,7 @@ The worst static drop of release 1.0 lies at the column-state macro ``u_colst0``
     make grid-drop GRID_DB=build/hme/final.odb          VDD 2.37 %  VSS 3.03 %  at 102 mW
     make fast-grid-drop GRID_DB=build/hme/final.odb     VDD 1.72 %  VSS 2.20 %  at 109 mW
 
-The second run has M7 at 10.8 um and times the layout at 833 ps, hence its higher power. Wider M6 straps (1.87% and 2.49% at 102 mW) or denser M5 straps (1.73% and 2.25%) helped less and cost more signal tracks where the logic is dense. Sign-off then read 2.08% on VSS and 1.87% on VDD for the faster grade at 83.9 mW, both at ``u_colst0``, against the grade's own bar of 2.48% (``make fast-ir-check``).
+The second run has M7 at 10.8 um and times the layout at 833 ps, hence its higher power. Wider M6 straps (1.87% and 2.49% at 102 mW) or denser M5 straps (1.73% and 2.25%) helped less and cost more signal tracks where the logic is dense. These two are ``make grid-drop GRID_DB=build/hme/final.odb GRADE_SETTINGS=FILE``, with ``set m6_width 0.576`` or ``set m5_pitch 2.7`` in ``FILE``. Sign-off then read 2.08% on VSS and 1.87% on VDD for the faster grade at 83.9 mW, both at ``u_colst0``, against the grade's own bar of 2.48% (``make fast-ir-check``).
 
 Sign-off
 --------
