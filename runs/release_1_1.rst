@@ -136,4 +136,4 @@ hme's views equal release 1.0's byte for byte, apart from the GDS, whose library
 Not run
 -------
 
-The hand-off views were read only by the load check, and sign-off read the layouts that they are written from. CI passed on a fresh clone of the release commit with an empty HOME (12 passed, 0 failed, in 23 minutes while another sign-off ran on the machine).
+The hand-off views were read only by the load check, and sign-off read the layouts that they are written from. CI passed on a fresh clone of the release commit with an empty HOME (12 passed, 0 failed, in 23 minutes while another sign-off ran on the machine), and again on commit 328c03d, whose later changes are records, documents, the picture target and the register-file input report (12 passed, 0 failed, in 20 minutes).
