@@ -45,8 +45,11 @@ if empty:
     print(f"gds: cells without a layout: {' '.join(sorted(empty))}")
     sys.exit(1)
 
+# No write time in the library and structure headers, so the same layout
+# gives the same file and a release's GDS can be checked by its SHA-256.
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(out_file, save)
 print(f"gds: wrote {out_file}, top cell {top.name}, {len(top.called_cells())} cells")
