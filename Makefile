@@ -1,7 +1,8 @@
 # hme: synthesis through global placement, and the CI checks
 
-# Speed grade: hme, or hme_fast at 1.2 GHz, whose make settings are read
-# after hme's. make fast-TARGET makes TARGET of hme_fast.
+# Variant: hme, hme_fast at 1.2 GHz or hme_compact in a smaller outline,
+# whose make settings are read after hme's. make fast-TARGET and
+# compact-TARGET make TARGET of hme_fast and hme_compact.
 GRADE ?= hme
 include flow/config.mk
 ifneq ($(GRADE),hme)
@@ -24,7 +25,7 @@ export GRADE_SETTINGS
 export FLOW_DIR := flow
 export BUILD_DIR := $(BUILD)
 
-.PHONY: release-def ir-check recovery-ir-check grid-drop negative-endpoints register-file-inputs views synth scan floorplan pins grid place cts repair groute route eco final gds recovery handoff view-check ci-flow equiv check-floorplan early signoff-ci ci image image-routed clock-report vt-mix signoff signoff-run critical-paths recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix FORCE
+.PHONY: unit-regions release-def ir-check recovery-ir-check grid-drop negative-endpoints register-file-inputs views synth scan floorplan pins grid place cts repair groute route eco final gds recovery handoff view-check ci-flow equiv check-floorplan early signoff-ci ci image image-routed clock-report vt-mix signoff signoff-run critical-paths recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix FORCE
 
 synth: $(BUILD)/synth.v
 scan: $(BUILD)/2_scan.odb
@@ -60,8 +61,8 @@ $(eval $(call stamp,scan,$(BUILD)/synth.v flow/scan.tcl flow/libraries.tcl flow/
 $(BUILD)/2_scan.odb: $(STAMPS)/scan
 	$(LAYOUT) flow/scan.tcl > $(LOGS)/2_scan.log 2>&1 || { tail -30 $(LOGS)/2_scan.log; exit 1; }
 
-# hme sizes its outline from the scan netlist's area. A grade that keeps
-# hme's outline names it in FIXED_PLAN.
+# hme sizes its outline from the scan netlist's area. The other variants
+# name a fixed outline in FIXED_PLAN.
 ifeq ($(FIXED_PLAN),)
 plan_outline = python3 flow/floorplan.py $(BUILD)/2_scan_area.txt $(BUILD)/floorplan_plan.tcl
 else
@@ -81,7 +82,17 @@ $(eval $(call stamp,grid,$(BUILD)/4_pins.odb flow/pdn.tcl flow/settings.tcl $(GR
 $(BUILD)/5_pdn.odb: $(STAMPS)/grid
 	$(LAYOUT) flow/pdn.tcl > $(LOGS)/5_pdn.log 2>&1 || { tail -30 $(LOGS)/5_pdn.log; exit 1; }
 
-$(eval $(call stamp,place,$(BUILD)/5_pdn.odb $(FUNC_SDC) flow/place.tcl flow/scan_chains.tcl flow/libraries.tcl flow/settings.tcl $(GRADE_SETTINGS),$(LAYOUT)))
+# A variant with unit regions gives each cell of the synthesized netlist to
+# a unit and writes the regions as Tcl.
+ifneq ($(UNIT_REGIONS),)
+$(eval $(call stamp,regions,$(BUILD)/synth.v flow/unit_regions.py flow/settings.py flow/settings.tcl $(GRADE_SETTINGS),))
+$(UNIT_REGIONS): $(STAMPS)/regions
+	python3 flow/unit_regions.py $(BUILD)/synth.v $(PLATFORM_DIR) --tcl $@ > $(BUILD)/unit_regions.txt
+	@cat $(BUILD)/unit_regions.txt
+endif
+export UNIT_REGIONS
+
+$(eval $(call stamp,place,$(BUILD)/5_pdn.odb $(FUNC_SDC) flow/place.tcl flow/scan_chains.tcl flow/libraries.tcl flow/settings.tcl $(GRADE_SETTINGS) $(UNIT_REGIONS),$(LAYOUT)))
 $(BUILD)/6_place.def: $(STAMPS)/place
 	rm -f $(BUILD)/6_place_timing.rpt
 	SDC_FILE=$(FUNC_SDC) $(LAYOUT) flow/place.tcl > $(LOGS)/6_place.log 2>&1 || { tail -30 $(LOGS)/6_place.log; exit 1; }
@@ -152,7 +163,8 @@ $(RECOVERY)/final.gds: $(STAMPS)/recovery_gds
 	@$(call write_gds,$(RECOVERY)/final.def,$@,$(RECOVERY)/logs/gds.log)
 
 # Hand-off views for chip integration, from each grade's recovered
-# database, in build/handoff/ and build/handoff_hme_fast/. The
+# database, in build/handoff/, build/handoff_hme_fast/ and
+# build/handoff_hme_compact/. The
 # timing views take a copy of the functional SDC without its port drivers,
 # because a driving cell on the clock port is counted into every arc of the
 # model. Each corner's view is written in a session of its own, and so are
@@ -166,6 +178,7 @@ handoff_view = HANDOFF_DB=$(RECOVERY)/final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_N
 handoff:
 	@$(MAKE) --no-print-directory GRADE=hme views
 	@$(MAKE) --no-print-directory GRADE=hme_fast views
+	@$(MAKE) --no-print-directory GRADE=hme_compact views
 
 views: $(RECOVERY)/final.gds
 	rm -rf $(HANDOFF)
@@ -224,16 +237,20 @@ SIGNOFF_PARTS := release-def signoff-run critical-paths scan-sim xcheck clock-re
 	recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix
 FAST_PARTS := $(addprefix fast-,signoff-run critical-paths scan-sim xcheck clock-report check-floorplan vt-mix ir-check \
 	recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix recovery-ir-check)
-signoff: gds recovery fast-gds fast-recovery
-	$(call run_parts,$(SIGNOFF_PARTS) $(FAST_PARTS))
+COMPACT_PARTS := $(subst fast-,compact-,$(FAST_PARTS))
+signoff: gds recovery fast-gds fast-recovery compact-gds compact-recovery
+	$(call run_parts,$(SIGNOFF_PARTS) $(FAST_PARTS) $(COMPACT_PARTS))
 
 fast-%:
 	@$(MAKE) --no-print-directory GRADE=hme_fast $*
 
-# Release 1.0 rebuilds bit for bit: the final DEFs of hme and its recovery
-# keep the SHA-256 that the release run gave them.
+compact-%:
+	@$(MAKE) --no-print-directory GRADE=hme_compact $*
+
+# Releases 1.0 and 1.1 rebuild bit for bit: the final DEFs of hme, hme_fast
+# and their recoveries keep the SHA-256 that the release runs gave them.
 release-def:
-	sha256sum --check runs/release_1.0.sha256
+	sha256sum --check runs/release_1.0.sha256 runs/release_1.1.sha256
 
 # make signoff RECORD=--record writes the run's figures to runs/signoff.csv,
 # which later runs are held to. RELEASE=--release applies the release bars,
@@ -288,6 +305,11 @@ negative-endpoints:
 		> $(LOGS)/negative_endpoints.log 2>&1 || { tail -30 $(LOGS)/negative_endpoints.log; exit 1; }
 	@sed -n '/^unit/,$$p' $(BUILD)/negative_endpoints.txt
 
+# Each unit's cells and area, and the density of the variant's unit regions
+# at global placement: make compact-unit-regions
+unit-regions: $(BUILD)/6_place.def
+	@python3 flow/unit_regions.py $(BUILD)/synth.v $(PLATFORM_DIR) --placed $(BUILD)/6_place.def
+
 # How each register-file input is driven: make fast-register-file-inputs
 INPUTS_DB ?= $(BUILD)/final.odb
 register-file-inputs:
@@ -302,8 +324,11 @@ ci-flow: $(BUILD)/6_place.def
 equiv: $(BUILD)/6_place.def
 	$(PROVE) $(BUILD)/6_place.v $(BUILD)/equiv > $(LOGS)/equiv.log 2>&1; status=$$?; tail -3 $(LOGS)/equiv.log; exit $$status
 
-check-floorplan: $(BUILD)/6_place.def $(if $(FIXED_PLAN),build/hme/6_place.def)
-	python3 flow/check_floorplan.py $(BUILD)/6_place.def $(if $(FIXED_PLAN),--same-outline build/hme/6_place.def)
+# A variant compares its outline or its pins with hme's placed DEF, as its
+# FLOORPLAN_CHECK gives, and reports the final utilization once there is a
+# final layout.
+check-floorplan: $(BUILD)/6_place.def $(if $(FLOORPLAN_CHECK),build/hme/6_place.def)
+	python3 flow/check_floorplan.py $(BUILD)/6_place.def $(FLOORPLAN_CHECK) $(if $(wildcard $(BUILD)/final.def),--final $(BUILD)/final.def)
 
 early: $(BUILD)/6_place.def
 	signoff run signoff/$(GRADE).toml --early $(BUILD)/6_place.def --out build/signoff-early/$(GRADE)
@@ -322,7 +347,8 @@ runs/$(GRADE)_routed.png: $(BUILD)/final.def flow/image_routed.tcl
 	IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image_routed.tcl > $(LOGS)/image_routed.log 2>&1
 
 CI_PARTS := signoff-ci ci-flow early equiv scan-sim check-floorplan xcheck \
-	fast-signoff-ci fast-ci-flow fast-early fast-equiv fast-check-floorplan
+	fast-signoff-ci fast-ci-flow fast-early fast-equiv fast-check-floorplan \
+	compact-ci-flow compact-early compact-equiv compact-check-floorplan
 ci:
 	$(call run_parts,$(CI_PARTS))
 

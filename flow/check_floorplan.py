@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF of hme or hme_fast and the flow settings to the floorplan targets."""
+"""Holds a placed DEF of hme, hme_fast or hme_compact and the flow settings to the floorplan targets."""
 
 import argparse
 import os
@@ -62,6 +62,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--same-outline", metavar="DEF", help="a grade that keeps this DEF's outline and pins, whose utilization is only reported")
+    parser.add_argument("--manager-pins", metavar="DEF", help="a grade in its own outline that keeps this DEF's places of the pins facing the hash-table manager")
+    parser.add_argument("--plan", metavar="TCL", help="the grade's fixed outline")
+    parser.add_argument("--final", metavar="DEF", help="a final layout whose utilization is reported")
     args = parser.parse_args()
 
     settings = read_settings()
@@ -100,6 +103,16 @@ def main():
         target = settings["target_utilization"]
         check("utilization", abs(utilization - target) <= 0.02,
               f"{100 * utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2, target {100 * target:.0f}% +-2)")
+    if args.plan:
+        plan = read_settings(args.plan)
+        expected_die = [0.0, 0.0, plan["die_width"], plan["die_height"]]
+        check("planned outline", all(abs(a - b) < 0.0005 for a, b in zip(die, expected_die)),
+              f"{die_width:.2f} x {die_height:.2f} um ({die_width * die_height:.0f} um2) against {plan['die_width']} x {plan['die_height']} um")
+    if args.final:
+        _, final_components, _, _, _, _ = read_def(args.final)
+        final_cells = [item for item in final_components if item[1] not in settings["macro_masters"] and not re.match(r"(TAPCELL|FILLER|DECAP)", item[1])]
+        final_area = sum(sizes[item[1]][0] * sizes[item[1]][1] for item in final_cells if item[1] in sizes)
+        print(f"final utilization: {100 * (final_area + macro_area) / core_area:.1f}% (cells {final_area:.0f} um2 in {args.final})")
 
     # Macros on the north edge, in order, facing their channels
     check("macro count", len(macros) == 8, f"{len(macros)} register-file macros")
@@ -158,6 +171,34 @@ def main():
     check("south order", south_names == expected_order, "west to east in the hash-table manager's bit order")
     others = sorted(set(pin[0] for pin in placed) - set(wide))
     check("west edge", sorted(pin[0] for pin in west) == others, f"{len(west)} pins: AHB-Lite, clocks, resets and scan")
+
+    # Pins of a grade in its own outline against hme's placed DEF. The pins
+    # that face the hash-table manager keep their places and layers, the
+    # rest keep their order and layers on each edge.
+    if args.manager_pins:
+        _, _, reference_pins, _, _, _ = read_def(args.manager_pins)
+        manager_groups = [group for group in SOUTH_GROUPS if group not in settings.get("south_moved_groups", [])]
+        def facing(pin_list):
+            return {(name, use, tuple(sorted(layers)), position) for name, use, layers, position in pin_list
+                    if any(name.startswith(group + "_") for group in manager_groups)}
+        reference_facing = facing(reference_pins)
+        differing = sorted({pin[0] for pin in reference_facing ^ facing(pins)})
+        check("manager pins", reference_facing and not differing,
+              f"{len(reference_facing)} pins facing the hash-table manager at hme's places and layers, {len(differing)} differ {differing[:3]}")
+        def edge_order(pin_list, edge):
+            on_edge = [pin for pin in pin_list if pin[3] is not None and pin[1] not in ("POWER", "GROUND")
+                       and (pin[3][1] < 0.5 if edge == "south" else pin[3][0] < 0.5)]
+            return [(pin[0], tuple(sorted(pin[2]))) for pin in sorted(on_edge, key=lambda pin: pin[3][0] if edge == "south" else pin[3][1])]
+        for edge in ("south", "west"):
+            check(f"{edge} order and layers", edge_order(pins, edge) == edge_order(reference_pins, edge),
+                  f"{len(edge_order(pins, edge))} pins in hme's order, each on hme's layer")
+        # Neighbours on one layer stay three of its tracks apart or more.
+        pitches = {"M5": 0.048, "M7": 0.064, "M4": 0.048, "M6": 0.064}
+        crowded = []
+        for layer, pitch in pitches.items():
+            spots = sorted(pin[3][0] for pin in south if layer in pin[2])
+            crowded += [(layer, round(b, 3)) for a, b in zip(spots, spots[1:]) if b - a < 3 * pitch - 0.001]
+        check("south pin spacing", not crowded, f"{len(crowded)} pins closer than three tracks to a neighbour on their layer {crowded[:3]}")
     allowed = set(settings["pin_layers_allowed"])
     bad_layers = [pin[0] for pin in signal_pins if not pin[2] <= allowed]
     check("pin layers", not bad_layers, f"signal pins on {sorted(set().union(*(pin[2] for pin in signal_pins)))}")

@@ -55,13 +55,22 @@ if {$spare < 0} {
 } else {
     set channel $macro_channel
 }
-if {$channel < $macro_min_channel} {
-    error [format "macro channels of %.1f um are under the %.1f um floor" $channel $macro_min_channel]
+set channels [lrepeat $pairs $channel]
+
+# A grade may size each pair's channel on its own, west to east.
+if {[info exists macro_channels]} {
+    set channels $macro_channels
+    set spare [expr {$core_width - $pair_width - [tcl::mathop::+ {*}$channels]}]
+}
+foreach channel $channels {
+    if {$channel < $macro_min_channel || $spare < 0} {
+        error [format "macro channels %s um leave %.1f um and must be at least %.1f um" $channels $spare $macro_min_channel]
+    }
 }
 set gap [expr {$spare / ($pairs + 1)}]
 
 set x [expr {$core_margin + $gap}]
-foreach {west_name east_name} $macros {
+foreach {west_name east_name} $macros channel $channels {
     foreach name [list $west_name $east_name] orientation {MY R0} {
         set master [[$block findInst $name] getMaster]
         set width [expr {double([$master getWidth]) / $micron}]

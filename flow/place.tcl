@@ -7,7 +7,27 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# Unit regions, where the variant draws them. The placer keeps every other
+# cell out of a region, so it adds no buffers while they stand.
+set placement_options {}
+if {[info exists ::env(UNIT_REGIONS)] && $::env(UNIT_REGIONS) ne ""} {
+    set block [ord::get_db_block]
+    source $::env(UNIT_REGIONS)
+    set placement_options {-keep_resize_below_overflow 0}
+}
+
+global_placement -timing_driven -density $place_density -random_seed $place_seed {*}$placement_options
+
+# The regions guide global placement only, so that the tree and the repair
+# buffers of later stages may go anywhere.
+if {[info exists ::env(UNIT_REGIONS)] && $::env(UNIT_REGIONS) ne ""} {
+    foreach group [$block getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    foreach region [$block getRegions] {
+        odb::dbRegion_destroy $region
+    }
+}
 
 source $::env(FLOW_DIR)/scan_chains.tcl
 

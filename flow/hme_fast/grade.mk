@@ -14,3 +14,6 @@ IR_LIMIT_PERCENT := 2.48
 # The testbench is the same as hme's, and its mutants and coverage are run
 # there.
 SIGNOFF_CI_CHECKS := lock,design,bench
+
+# The floorplan check holds the outline and every pin to hme's placed DEF.
+FLOORPLAN_CHECK := --same-outline build/hme/6_place.def
