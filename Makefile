@@ -349,7 +349,27 @@ runs/$(GRADE)_routed.png: $(BUILD)/final.def flow/image_routed.tcl
 CI_PARTS := signoff-ci ci-flow early equiv scan-sim check-floorplan xcheck \
 	fast-signoff-ci fast-ci-flow fast-early fast-equiv fast-check-floorplan \
 	compact-ci-flow compact-early compact-equiv compact-check-floorplan
+# CI first places the three variants side by side, then runs the parts
+# CI_JOBS at a time, each into a log of its own, at a thread count pinned
+# for CI.
+CI_JOBS ?= 3
+ci: THREADS = 5
 ci:
-	$(call run_parts,$(CI_PARTS))
+	@mkdir -p build/ci
+	@rm -f build/ci/*.result
+	$(MAKE) --no-print-directory -j3 place fast-place compact-place > build/ci/place.log 2>&1 || { tail -30 build/ci/place.log; exit 1; }
+	-@$(MAKE) --no-print-directory -k -j$(CI_JOBS) $(addprefix ci-part-,$(CI_PARTS))
+	@for part in $(CI_PARTS); do \
+		if [ "$$(cat build/ci/$$part.result 2>/dev/null)" != passed ]; then echo "== $$part failed"; tail -30 build/ci/$$part.log; fi; \
+	done
+	@passed=$$(grep -l '^passed$$' build/ci/*.result | wc -l); total=$(words $(CI_PARTS)); \
+	echo "$$passed passed, $$((total - passed)) failed"; \
+	test $$passed -eq $$total
+
+ci-part-%:
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* > build/ci/$*.log 2>&1; then result=passed; else result=failed; fi; \
+	echo $$result > build/ci/$*.result; \
+	echo "== $* $$result in $$(($$(date +%s) - start)) s"
 
 FORCE:
