@@ -357,7 +357,7 @@ ci: THREADS = 5
 ci:
 	@mkdir -p build/ci
 	@rm -f build/ci/*.result
-	$(MAKE) --no-print-directory -j3 place fast-place compact-place > build/ci/place.log 2>&1 || { tail -30 build/ci/place.log; exit 1; }
+	$(MAKE) --no-print-directory -j3 ci-place-place ci-place-fast-place ci-place-compact-place
 	-@$(MAKE) --no-print-directory -k -j$(CI_JOBS) $(addprefix ci-part-,$(CI_PARTS))
 	@for part in $(CI_PARTS); do \
 		if [ "$$(cat build/ci/$$part.result 2>/dev/null)" != passed ]; then echo "== $$part failed"; tail -30 build/ci/$$part.log; fi; \
@@ -366,9 +366,14 @@ ci:
 	echo "$$passed passed, $$((total - passed)) failed"; \
 	test $$passed -eq $$total
 
+# Each stage of one variant waits for the one before it, whose files it
+# names only in part, so every sub-make runs its own stages one at a time.
+ci-place-%:
+	$(MAKE) --no-print-directory -j1 $* > build/ci/$*.log 2>&1 || { tail -30 build/ci/$*.log; exit 1; }
+
 ci-part-%:
 	@start=$$(date +%s); \
-	if $(MAKE) --no-print-directory $* > build/ci/$*.log 2>&1; then result=passed; else result=failed; fi; \
+	if $(MAKE) --no-print-directory -j1 $* > build/ci/$*.log 2>&1; then result=passed; else result=failed; fi; \
 	echo $$result > build/ci/$*.result; \
 	echo "== $* $$result in $$(($$(date +%s) - start)) s"
 
