@@ -43,12 +43,14 @@ gds: $(BUILD)/final.gds
 
 # Hash stamps
 # A stamp is rewritten only when the hash of its inputs and settings changes,
-# so a stage reruns on new content, never on a new date alone.
+# so a stage reruns on new content, never on a new date alone. The new hash
+# goes to a file of the process's own, since CI checks one variant's stamps
+# from several makes at once.
 define stamp
 $(STAMPS)/$(1): FORCE $(2)
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new.$$$$$$$$; \
+	if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
 endef
 
 # Stages
