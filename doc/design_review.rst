@@ -1,7 +1,7 @@
 Laugharne-HME design review
 ===========================
 
-The plan was reviewed against the requirements before any design work, again later for cases of ordering, slots and resets, and once more for the faster grade ``hme_fast`` (R17 to R21). Each row gives the case that failed on the plan as first written, how the design now handles it, and the test or run that shows it. The tests are runs of the top-level testbench (``+test=NAME``) unless another script is named.
+The plan was reviewed against the requirements before any design work, again later for cases of ordering, slots and resets, once more for the faster grade ``hme_fast`` (R17 to R21), and for the compact derivative ``hme_compact`` (R22 to R29). Each row gives the case that failed on the plan as first written, how the design now handles it, and the test or run that shows it. The tests are runs of the top-level testbench (``+test=NAME``) unless another script is named.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +103,7 @@ The plan was reviewed against the requirements before any design work, again lat
      - The released routed database of hme was timed once with the faster grade's SDC, and every endpoint that misses is listed by unit. The list is the work list, and any endpoint still negative at global route could take an RTL change.
      - ``flow/negative_endpoints.tcl`` on hme's routed database (60 misses: 14 column hash, 5 initial hash, 41 at ``mat_ready``), in the faster grade's run record; ``make fast-critical-paths`` at sign-off.
    * - R19
-     - At about 85 mW the chip grid above the block drops about 0.52%, and the block's own drop, scaled from 1.0's 2.51%, is about 2.68%, so the two add up to more than the 3% per rail.
+     - Release 1.0 leaves the chip's grid 0.49% of the 3% per rail at 79.4 mW. Scaled to about 85 mW, the chip's share is about 0.52%, and the block's own drop, scaled from 1.0's 2.51%, is about 2.68%, so the two add up to more than the 3%.
      - serious
      - The faster grade has M7 straps at 10.8 um under every M8 strap, twice as many as hme, with the M8 and M9 straps and pins unchanged. The project holds its own drop to 2.48%, and the integration notes give the chip's share for each grade.
      - ``make fast-ir-check`` on sign-off's IR figure of ``hme_fast``, which failed once on hme's own report (2.51%); the integration notes.
@@ -117,3 +117,43 @@ The plan was reviewed against the requirements before any design work, again lat
      - minor
      - The faster grade is judged at global route against the repair margins, and its port-register limit is 41.6 ps.
      - The run table's rows of ``hme_fast`` at placement, global route and sign-off; the clock report of ``hme_fast``.
+   * - R22
+     - By the unit estimates, about 6,600 um2 of hme's placed cells lie west of the middle. In the compact core that half would run at about 98% placed, and the placer would spread the window staging and the column hash east and lengthen the paths that set the clock.
+     - serious
+     - Every cell of the synthesized netlist is given to a unit, and each unit has a region of the plan, sized from its placed area at 51 to 83% and drawn from the data flow, with the column hash reaching under the first candidate pair. Placement is judged by the density of each region and of both halves. Fences on the regions cost setup slack in two layouts of them, so the released derivative places freely and is judged against the regions.
+     - ``make compact-unit-regions`` (unit areas, regions and density at global placement) and the derivative's run record: free placement reads 72% in the west half and 69% in the east, every region between 68% and 74%, and +41.3 ps at global route; fences read -15.2 ps at placement and +21.7 ps with overflow at global route.
+   * - R23
+     - The hash-table manager abuts with no channel. Spread evenly over the shorter edge, pin k of its 361 moves west by about 0.05k um, so every pin but the first misses an unchanged manager.
+     - serious
+     - The 361 pins of the window input, insert, request and response groups keep hme's places and layers. The 66 match pins take the rest of the edge from 168.2 to 179.0 um, alternating M5 and M7 at about 0.166 um. The west pins keep hme's order and layers, ``clk`` included.
+     - ``make compact-check-floorplan``, which compares the 361 pins with hme's placed DEF and the order and layers of all pins on both edges, and failed once on a copy with ``rsp_ready`` moved by 48 nm; the integration notes give the match pins' places.
+   * - R24
+     - The layout tool's drop analysis sees neither the 21 mW that sign-off adds for the macros nor the clock tree and hold buffers of a placed database, so a grid tuned to 2.38% there reads about 3.0% at sign-off.
+     - serious
+     - The grid was chosen before congestion was judged, on a global-routed database that holds the tree and hold buffers, and confirmed by sign-off's power and IR checks on the first routed databases. Scaling the tool's figure by hme's ratio proved optimistic, since the column-state macros that the tool does not load set sign-off's worst drop. The derivative keeps the faster grade's M7 straps and has M5 straps at 2.7 um.
+     - The grid table in the derivative's run record (tool, scaled and sign-off figures for each grid tried) and ``make compact-ir-check`` at 2.38% on sign-off's drop.
+   * - R25
+     - The floorplan check holds a placed design to 54% plus or minus 2 points, and the derivative places at about 69%, so the check fails on its first landing.
+     - minor
+     - The derivative's settings give its own target of 69%, which its floorplan check holds, and the check reports the final utilization.
+     - ``make compact-check-floorplan``, which failed once on a copy of the placed DEF with every fifth cell taken out (57.6%).
+   * - R26
+     - 80% of 20,394 um2 is 16,315.1 um2, so a goal of 16,316 um2 lets 80.004% pass.
+     - minor
+     - The goal is 16,315 um2. The outline of 180.36 x 90.18 um gives 16,265 um2.
+     - Sign-off's goals check on ``die_area_um2``.
+   * - R27
+     - Each 128x64 register file has 210 signal pins on its face and each 32x46 one 152, so the column-state channel carries 304 signals, not 424, and a channel sized for 424 spends width that the macro row does not have.
+     - minor
+     - Each channel is sized from its own pair's signal pins: 20 um for the 420 of a 128x64 pair, as in hme, and 14.5 um for the 304 of the column-state pair. The rest of the row is shared out between the pairs.
+     - The floorplan table of the derivative's run record; ``make compact-check-floorplan`` (every channel at least 14 um).
+   * - R28
+     - Changing hme's design file or settings for the derivative changes a file that hme's bit-for-bit rebuild reads.
+     - minor
+     - The derivative has its own design file, settings, outline and build folders. Shared scripts changed only where hme and hme_fast come out identical.
+     - ``make release-def`` in ``make signoff``, which now checks the final DEFs of releases 1.0 and 1.1 and failed once on a copy of hme_fast's DEF with one filler moved.
+   * - R29
+     - The plan rounds 5% of 889 ps to 44 ps in one place and uses 44.45 ps in another.
+     - minor
+     - None needed: the project's clock report holds every 889 ps variant to 44.45 ps.
+     - The derivative's clock report.

@@ -275,7 +275,7 @@ The faster grade hme_fast
      - 140.3, 102.2 and 81.0 ps
      - 122.4, 90.3 and 73.0 ps
    * - Port registers against the mean arrival, worst at any corner
-     - 4.9 ps, limit 44 ps
+     - 4.9 ps, limit 44.45 ps
      - 5.3 ps, limit 41.6 ps
    * - Power at TT, workload activity
      - 79.4 mW
@@ -295,12 +295,83 @@ The faster grade hme_fast
 
 The port delays of the faster grade's hand-off SDCs carry its own mean arrivals, and its timing views carry its clock insertion, so the chip's tree for ``clk`` must lead the block's pin by about 237 ps at SS and 142 ps at FF, as for hme. ``hclk`` arrives about 18 ps earlier in the faster grade at SS, since its tree was built anew.
 
-The chip's grid above the block dropped 0.49% at hme's 79.4 mW, so it drops about 0.52% at the faster grade's 83.9 mW, which fits in the 0.92% left. The faster grade reaches that with twice the M7 straps below its pins (every 10.8 um), while its M8 and M9 pins stay where hme has them. A check of the project holds its own drop to 2.48%, so that the sum stays within 3% at the plan's share for the chip. The faster grade draws more power and leaks more than hme, because synthesis and repair at 833 ps take 4.6% more cells and more of the faster flavours. After recovery it still lies far inside the chip's Vt budget.
+Release 1.0 leaves the chip's grid and bumps 0.49% of the 3% per rail at hme's 79.4 mW. Scaled to the faster grade's 83.9 mW, that share is about 0.52%, which fits in the 0.92% left. The faster grade reaches that with twice the M7 straps below its pins (every 10.8 um), while its M8 and M9 pins stay where hme has them. A check of the project holds its own drop to 2.48%, so that the sum stays within 3% at the plan's share for the chip. The faster grade draws more power and leaks more than hme, because synthesis and repair at 833 ps take 4.6% more cells and more of the faster flavours. After recovery it still lies far inside the chip's Vt budget.
+
+The compact derivative hme_compact
+----------------------------------
+
+``hme_compact`` is hme in a smaller outline: the same function, RTL, clocks, modes, resets, scan chains and port budgets, in a die of 180.36 x 90.18 um (16,265 um2) with its core 1.08 um inside on every side. The macro and its Liberty cell are named ``hme`` as well, so a chip takes one variant. ``make handoff`` writes its views into ``build/handoff_hme_compact/`` (``hme_compact.gds``, ``.lef``, ``.v``, ``.def``, ``.spef`` and ``hme_compact_SS.lib`` to ``hme_compact_FF.lib``) and its SDCs into ``constraints/handoff/hme_compact_MODE_CORNER.sdc``, from its recovered database.
+
+The 361 south pins that face the hash-table manager (window input, insert, request and response groups) keep hme's places and layers, from x = 4.236 to 167.772 um, so the same manager abuts the derivative unchanged along its west part. The 66 match pins, which go on to mode decision, take the east end of the south edge in their order, about 0.166 um apart and alternating M7 and M5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - x (um)
+     - Layer
+   * - ``mat_valid``
+     - 168.208
+     - M7
+   * - ``mat_ready``
+     - 168.348
+     - M5
+   * - ``mat_data[0]``
+     - 168.528
+     - M7
+   * - ``mat_data[k]``
+     - about 168.528 + 0.166k, on the track of its layer
+     - M7 for even k, M5 for odd k
+   * - ``mat_data[63]``
+     - 179.004
+     - M5
+
+The exact places are in ``build/hme_compact/pin_plan.tcl`` and in the abstract. The 109 west pins keep hme's order and layers, spread at about 0.436 um from y = 4.2 to 51.3 um, with ``clk`` at y = 41.7 um. The power pins keep hme's widths, pitch and offset from the south-west corner: M9 straps every 21.6 um and M8 straps every 10.8 um, so the chip's straps that feed hme line up with the derivative's over its smaller area.
+
+The figures below come from the derivative's run record and from the final clock report of its recovered layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - hme
+     - hme_compact
+   * - ``clk`` insertion, mean at SS, TT and FF
+     - 236.2, 175.6 and 142.0 ps
+     - 232.8, 172.1 and 138.7 ps
+   * - ``clk`` skew at SS
+     - 11.2 ps
+     - 13.9 ps
+   * - ``hclk`` insertion, mean at SS, TT and FF
+     - 140.3, 102.2 and 81.0 ps
+     - 121.9, 88.2 and 69.3 ps
+   * - Port registers against the mean arrival, worst at any corner
+     - 4.9 ps, limit 44.45 ps
+     - 5.4 ps, limit 44.45 ps
+   * - Power at TT, workload activity
+     - 79.4 mW
+     - 79.3 mW (79.2 mW after recovery)
+   * - Block's static IR drop, worst rail, every M9 strap fed
+     - 2.51%
+     - 1.84% (1.61% on VDD)
+   * - The chip's share of the 3% per rail at that power and area
+     - 0.49% (3.4 mV at 0.70 V)
+     - 0.61% (4.3 mV at 0.70 V)
+   * - SLVT, LVT and RVT after recovery
+     - 1.2%, 4.5% and 94.3%
+     - 1.2%, 4.6% and 94.1%
+   * - Standard-cell leakage at SS, before and after recovery
+     - 241 and 165 uW
+     - 212 and 168 uW
+
+The chip's drop above a block grows with the current per unit area. At hme's current over the derivative's 16,265 um2, the share that release 1.0 leaves to the chip becomes about 0.49% x 1.254 = 0.61%, and the derivative holds its own drop to 2.38% (``make compact-ir-check``) so that the two stay within 3%. Its grid has the faster grade's M7 straps at 10.8 um and M5 straps at 2.7 um below the unchanged M8 and M9 pins. The derivative's worst drop lies at the column-state macros. The chip's grid must feed every M9 strap of the smaller die, and a bump plan that feeds fewer points needs its own check, as for hme.
+
+The hand-off SDCs and timing views carry the derivative's own insertion, about 3 ps shorter than hme's for ``clk`` and 18 ps shorter for ``hclk`` at SS, since its tree spans a smaller die. Its Vt mix after recovery lies far inside the chip's budget.
 
 Not checked and open
 --------------------
 
-For both grades:
+For all three variants:
 
 - The IR drop was judged with every M9 strap fed, as said above.
 - The register-file paths, power and IR rest on typical-only views.

@@ -296,5 +296,99 @@ Port registers must reach within 41.6 ps of the mean clock arrival, which is 5% 
 Power grid
 ^^^^^^^^^^
 
-The chip's grid above the block dropped 0.49% of the supply at release 1.0's 79.4 mW, and it drops more in proportion to the faster grade's higher power, so the block's own static drop is held to 2.48% and not to the 3% limit (review finding R19). The faster grade therefore has twice the M7 straps, at 10.8 um under every M8 strap, while the M8 and M9 straps and pins stay as they are. The M7 straps carry the current from M8 down to the M6 mesh. ``make grid-drop GRID_DB=build/hme/final.odb`` reads 2.37% on VDD and 3.03% on VSS at 102 mW with hme's grid, by the layout tool's own analysis at the slow corner, and ``make fast-grid-drop`` on the same database reads 1.72% and 2.20% with the faster grade's grid at 109 mW.
+Release 1.0 leaves the chip's grid and bumps 0.49% of the 3% per rail, at its 79.4 mW. Their share of the drop grows in proportion to the power, to about 0.52% at the faster grade's, so the block's own static drop is held to 2.48% and not to the 3% limit (review finding R19). The faster grade therefore has twice the M7 straps, at 10.8 um under every M8 strap, while the M8 and M9 straps and pins stay as they are. The M7 straps carry the current from M8 down to the M6 mesh. ``make grid-drop GRID_DB=build/hme/final.odb`` reads 2.37% on VDD and 3.03% on VSS at 102 mW with hme's grid, by the layout tool's own analysis at the slow corner, and ``make fast-grid-drop`` on the same database reads 1.72% and 2.20% with the faster grade's grid at 109 mW.
+
+Compact derivative hme_compact
+------------------------------
+
+``hme_compact`` is hme in a smaller outline: the same RTL, design data, clocks, modes, uncertainties, port budgets, macros and pin order, with the die at 180.36 x 90.18 um (16,265 um2, 79.8% of hme's 20,394 um2). The core is 178.20 x 88.02 um inside the same 1.08 um margin, which is 163 row pairs and 835 four-site steps, so both lie on hme's grids. Each encoder core has one engine, and release 1.0 routes on 17% of the tracks at 56.5% final utilization, so the chip can have a fifth of the block back four times over. The derivative uses hme's SDCs, since the clock and the ports are hme's.
+
+It has its own design file (``hme_compact.json``), settings (``flow/hme_compact/settings.tcl``), outline (``flow/hme_compact/floorplan_plan.tcl``) and sign-off configurations, and it builds into ``build/hme_compact/`` with ``make compact-TARGET`` (review finding R28). The outline is a fixed input. The shared scripts changed only where hme and hme_fast rebuild with their released final DEFs, which ``make release-def`` checks for releases 1.0 and 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - hme
+     - hme_compact
+   * - Die, core
+     - 20,394 um2; 19,744 um2
+     - 16,265 um2; 15,685 um2
+   * - Cells and macros over the core, placed (final)
+     - 54.9% (56.5%)
+     - 69.0% (71.3%)
+   * - Macro row: four pairs, their channels and halos
+     - 41.5 um of the core width to spare
+     - 19.9 um to spare with 20 um channels; channels of 20, 14.5, 20 and 20 um
+   * - Logic area below the macro row
+     - 199.8 x 63.2 um
+     - 178.2 x 52.4 um
+
+Macros
+^^^^^^
+
+The four pairs keep hme's order and orientation, west to east the row-hash buffers, the column state and the two candidate pairs, each pair facing across its channel. A channel is sized from the signal pins on its two macro faces: 20 um for the 420 of a 128x64 pair, as in hme, and 14.5 um for the 304 of the column-state pair (review finding R27). The 41.4 um left go to the five gaps between and beside the pairs, 8.28 um each.
+
+Pins
+^^^^
+
+The hash-table manager abuts the south edge with no channel, so the 361 pins that face it (window input, insert, request and response groups) keep hme's places and layers, from 4.236 to 167.772 um, and the same manager abuts the derivative unchanged (review finding R23). The 66 match pins, which go on to mode decision, take the rest of the edge in their order, from ``mat_valid`` at 168.208 um to ``mat_data[63]`` at 179.004 um, about 0.166 um apart and alternating M7 and M5, so that same-layer neighbours stand at least five tracks apart. The west pins keep hme's order and layers on the shorter edge, spread below the macro row at 0.436 um, with ``clk`` at hme's place in the order (41.676 um up the edge).
+
+Unit regions
+^^^^^^^^^^^^
+
+Synthesis keeps the names of registers, clock gates and macros only, so every other cell is given to the unit whose named cells it feeds by the fewest stages, or failing that to the unit that feeds it (``flow/unit_regions.py``). The logic is heavy at the west end, and at hme's split the west half of the smaller core would run at about 98% (review finding R22), so each unit has a region of the plan, sized from its placed area and drawn from the data flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Synthesized area (um2)
+     - Placed area (um2)
+     - Region (um, die corners)
+     - Placed area over the region's free area
+   * - Window staging ``u_win``
+     - 2,089
+     - 2,462
+     - (1.08, 2.16)-(34, 46) and (34, 5.4)-(74, 44)
+     - 82%
+   * - Lookup ``u_lookup`` with the candidate banks' wrappers
+     - 1,654
+     - 1,893
+     - (108, 5.4)-(179.28, 44) and (122, 2.16)-(179.28, 5.4)
+     - 64%
+   * - Column hash ``u_col`` with the column state and the sequencer
+     - 1,222
+     - 1,389
+     - (52.3, 44)-(87, 89.1) and (74, 19)-(108, 44)
+     - 68%
+   * - Extension ``u_extend``
+     - 1,105
+     - 1,223
+     - (87, 44)-(179.28, 89.1)
+     - 51%
+   * - Row-hash lanes ``g_row`` with the row-hash buffers
+     - 997
+     - 1,107
+     - (1.08, 46)-(34, 89.1) and (34, 44)-(52.3, 89.1)
+     - 81%
+   * - Crossing ``u_cdc`` with the registers
+     - 336
+     - 382
+     - (74, 5.4)-(108, 19)
+     - 83%
+   * - Insert output ``u_ins``
+     - 203
+     - 231
+     - (34, 2.16)-(122, 5.4)
+     - 81%
+
+The placed areas are those of the scan netlist at global placement, and the free area of a region leaves out the macros and their halos. The column hash reaches under the first candidate pair. As fences, these regions cost setup slack (the derivative's run record): the placer keeps every other cell, its own buffers among them, out of all regions. The derivative therefore places without fences, and its placement is judged against the regions. With no fences the placer put 72% into the west half and 69% into the east, and every region lies between 68% and 74%.
+
+Power grid
+^^^^^^^^^^
+
+With release 1.0's current over 16,265 um2 instead of 20,394 um2, the chip's share of the drop above the block is about 0.49% x 1.254 = 0.61%, so the derivative's own static drop is held to 2.38%, or to 3% less 0.61% times its power over 79.4 mW where its power at TT is higher (review finding R24). The M8 and M9 straps and pins keep hme's pitch and offset from the south-west corner. Below them the derivative has the faster grade's M7 straps at 10.8 um and M5 straps at 2.7 um, half hme's pitch, so the rails reach the mesh at twice as many points. The grid was chosen with the layout tool's own analysis and confirmed by sign-off (the derivative's run record). Sign-off's worst drop lies at the column-state macros, whose 1.5 mW the layout tool does not see.
+
+Port registers must reach within 44.45 ps of the mean clock arrival, as in hme (review finding R29).
 

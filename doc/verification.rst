@@ -94,11 +94,16 @@ The faster grade
 
 ``hme_fast`` has the same RTL and the same testbench, which is locked as it stood for release 1.0. Its design file gives ``clk`` at 833 ps, and the sign-off run of the faster grade's recording passed all twelve runs at that clock, and the gate-level runs on its synthesized and final netlists, with the figures above: 99.7% of lines, 99.0% of branches, 26 of 30 and 20 of 20 mutants. The workload run took 1,152 cycles per CTU. CI runs the bench at 833 ps too. The testbench's clock has a resolution of 1 ps and its half period is rounded, so the runs apply 834 ps. That changes no cycle count, and the sign-off command accepts it.
 
+The compact derivative
+----------------------
+
+``hme_compact`` has the same RTL, the same clock and the same testbench as hme, and its own design file names the same files. The sign-off run of its recording passed all twelve runs at 889 ps, and the gate-level runs on its synthesized and final netlists, with the same coverage and mutants as hme: 99.7% of lines, 99.0% of branches, 26 of 30 and 20 of 20. The workload run took 1,152 cycles per CTU. CI does not run the bench for it again, since the bench, the RTL and the clock are hme's, but its sign-off configuration does.
+
 Other project checks
 --------------------
 
-- ``make xcheck``: a four-state simulation of two CTUs with random readies and AHB-Lite reads, failing if any control output or AHB-Lite response is unknown after reset. It passes for both grades, and a copy of ``hme_insert`` with its resets removed made it fail with ``ins_valid`` unknown.
-- ``make scan-sim``: shifts a walking one, alternating and random bits through all nine chains of the stitched netlist at 200 MHz and checks every bit and each chain length against the chain list. All nine chains pass on the placed, the routed and the recovered netlist of both grades (eight of 1,830 or 1,831 flops on ``clk``, one of 236 on ``hclk``, 14,878 in all). A netlist with two SI pins swapped fails.
+- ``make xcheck``: a four-state simulation of two CTUs with random readies and AHB-Lite reads, failing if any control output or AHB-Lite response is unknown after reset. It passes for all three variants, and a copy of ``hme_insert`` with its resets removed made it fail with ``ins_valid`` unknown.
+- ``make scan-sim``: shifts a walking one, alternating and random bits through all nine chains of the stitched netlist at 200 MHz and checks every bit and each chain length against the chain list. All nine chains pass on the placed, the routed and the recovered netlist of every variant (eight of 1,830 or 1,831 flops on ``clk``, one of 236 on ``hclk``, 14,878 in all). A netlist with two SI pins swapped fails.
 - ``make equiv``: the placed netlist, with ``scan_en`` held at 0 and the scan outputs removed, is proved equal to the RTL.
 - ``python3 model/hme_model.py --selftest`` and ``python3 model/gen_cases.py --check``: known answers of the model and the committed cases against a fresh generation. Each was seen to fail on a broken copy.
 

@@ -93,9 +93,10 @@ def overlap(a, b):
 
 
 def report_placed(path, platform, settings, layout, owner):
-    """Each region's share of its unit and the density of all cells in it,
-    over its boxes less the macros and their halos, and the same for the two
-    halves of the core."""
+    """Each unit's placed area over its region's free area (the boxes less
+    the macros and their halos), the share of the unit inside its region, and
+    the density of all cells in the region, and the same for the two halves
+    of the core."""
     from check_floorplan import read_def, read_lef_sizes
 
     sizes = read_lef_sizes(platform)
@@ -118,19 +119,19 @@ def report_placed(path, platform, settings, layout, owner):
         return sum((box[2] - box[0]) * (box[3] - box[1]) - sum(overlap(box, block) for block in blocked) for box in boxes)
 
     print(f"\nplaced in {path}")
-    print(f"{'region':<12}{'unit um2':>10}{'in region':>11}{'all um2':>10}{'free um2':>10}{'density':>9}")
+    print(f"{'region':<12}{'unit um2':>10}{'free um2':>10}{'unit/free':>10}{'in region':>11}{'all um2':>10}{'density':>9}")
     for unit, boxes in sorted(layout.items()):
         unit_area = sum(area for owner_unit, _, _, area in placed if owner_unit == unit)
         unit_inside = sum(area for owner_unit, x, y, area in placed if owner_unit == unit and inside(boxes, x, y))
         all_inside = sum(area for _, x, y, area in placed if inside(boxes, x, y))
         free = free_area(boxes)
-        print(f"{unit:<12}{unit_area:>10.0f}{100 * unit_inside / unit_area:>10.0f}%{all_inside:>10.0f}{free:>10.0f}{100 * all_inside / free:>8.0f}%")
+        print(f"{unit:<12}{unit_area:>10.0f}{free:>10.0f}{100 * unit_area / free:>9.0f}%{100 * unit_inside / unit_area:>10.0f}%{all_inside:>10.0f}{100 * all_inside / free:>8.0f}%")
     middle = (die[0] + die[2]) / 2
     for half, box in (("west half", (die[0] + margin, die[1] + margin, middle, die[3] - margin)),
                       ("east half", (middle, die[1] + margin, die[2] - margin, die[3] - margin))):
         all_inside = sum(area for _, x, y, area in placed if inside([box], x, y))
         free = free_area([box])
-        print(f"{half:<12}{'':>10}{'':>11}{all_inside:>10.0f}{free:>10.0f}{100 * all_inside / free:>8.0f}%")
+        print(f"{half:<12}{'':>10}{free:>10.0f}{'':>10}{'':>11}{all_inside:>10.0f}{100 * all_inside / free:>8.0f}%")
 
 
 def main():

@@ -22,3 +22,17 @@ release_125dc28,sign-off (release 1.1; --release),34.5,0.0,6.9,0,0,11148,55742,1
 recovery_release_125dc28,recovery ECO sign-off (release 1.1; --release),25.7,0.0,6.9,0,0,11148,55742,125dc28,release_1_1.rst
 release_hme_fast_125dc28,sign-off (hme_fast; release 1.1; --release),58.8,0.0,5.3,0,0,11324,58293,125dc28,release_1_1.rst
 recovery_release_hme_fast_125dc28,recovery ECO sign-off (hme_fast; release 1.1; --release),25.8,0.0,5.3,0,0,11324,58293,125dc28,release_1_1.rst
+hme_compact_a_placement,global placement (hme_compact run A: faster grade's grid),57.6,0.0,-10.4,0.0996,,10823,52684,50887d8,hme_compact.rst
+hme_compact_a_groute,global route (hme_compact run A),46.1,0.0,7.3,0,,,,50887d8,hme_compact.rst
+hme_compact_b_placement,global placement (hme_compact run B: fences on seven units; stopped),-15.2,-19.6,-10.2,0.0975,,10845,52948,50887d8,hme_compact.rst
+hme_compact_f_placement,global placement (hme_compact run F: fences tiling the core; no buffering),-348.0,-237848.9,-10.4,0.0975,,10650,50449,50887d8,hme_compact.rst
+hme_compact_f_groute,global route (hme_compact run F; stopped),21.7,0.0,7.0,5,,,,50887d8,hme_compact.rst
+hme_compact_c_groute,global route (hme_compact run C: M7 5.4 um and M5 2.7 um),41.1,0.0,5.2,0,,,,50887d8,hme_compact.rst
+hme_compact_c_route,detailed route (hme_compact run C),49.2,0.0,5.9,0,3,,,50887d8,hme_compact.rst
+hme_compact_d_groute,global route (hme_compact run D: M7 5.4 um),25.1,0.0,6.0,1,,,,50887d8,hme_compact.rst
+hme_compact_d_route,detailed route (hme_compact run D; stopped),,,,1,6,,,50887d8,hme_compact.rst
+hme_compact_placement_50887d8,global placement (hme_compact run E),68.7,0.0,-10.4,0.0985,,10830,52769,50887d8,hme_compact.rst
+hme_compact_groute_50887d8,global route (hme_compact run E),41.3,0.0,5.2,0,,,,50887d8,hme_compact.rst
+hme_compact_route_50887d8,detailed route (hme_compact run E),49.8,0.0,5.8,0,0,11189,56480,50887d8,hme_compact.rst
+signoff_hme_compact_50887d8,sign-off (hme_compact; recorded),55.1,0.0,5.5,0,0,11189,56480,50887d8,hme_compact.rst
+recovery_hme_compact_50887d8,recovery ECO sign-off (hme_compact; recorded),25.9,0.0,6.4,0,0,11189,56480,50887d8,hme_compact.rst

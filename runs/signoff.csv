@@ -13,6 +13,34 @@ hme,setup_slack_ns,0.034453
 hme,synth_cells,49798
 hme,timed_endpoints,75934
 hme,wire_length_um,267792
+hme_compact,bench_ctu_cycles,1152
+hme_compact,cell_area_um2,9298.83
+hme_compact,core_area_um2,15685.2
+hme_compact,die_area_um2,16264.9
+hme_compact,excepted_endpoints,30656
+hme_compact,exceptions,13
+hme_compact,hold_slack_ns,0.005546
+hme_compact,max_delays_ns,7.889
+hme_compact,period_ns,0.889
+hme_compact,power_mw,79.3228
+hme_compact,setup_slack_ns,0.055133
+hme_compact,synth_cells,49798
+hme_compact,timed_endpoints,75934
+hme_compact,wire_length_um,255631
+hme_compact_recovery,bench_ctu_cycles,1152
+hme_compact_recovery,cell_area_um2,9298.83
+hme_compact_recovery,core_area_um2,15685.2
+hme_compact_recovery,die_area_um2,16264.9
+hme_compact_recovery,excepted_endpoints,30656
+hme_compact_recovery,exceptions,13
+hme_compact_recovery,hold_slack_ns,0.006356
+hme_compact_recovery,max_delays_ns,7.889
+hme_compact_recovery,period_ns,0.889
+hme_compact_recovery,power_mw,79.1927
+hme_compact_recovery,setup_slack_ns,0.025885
+hme_compact_recovery,synth_cells,49798
+hme_compact_recovery,timed_endpoints,75934
+hme_compact_recovery,wire_length_um,255631
 hme_fast,bench_ctu_cycles,1152
 hme_fast,cell_area_um2,9433.99
 hme_fast,core_area_um2,19744.2

@@ -7,8 +7,8 @@ GRADE_SETTINGS := flow/hme_fast/settings.tcl
 FIXED_PLAN := flow/hme_fast/floorplan_plan.tcl
 HANDOFF := build/handoff_hme_fast
 
-# The chip grid above the faster grade drops about 0.52% at its power, so
-# the block keeps its own drop within 2.48% of the 3% per rail.
+# Scaled to the faster grade's power, the chip's share of the 3% per rail
+# is about 0.52%, so the block keeps its own drop within 2.48%.
 IR_LIMIT_PERCENT := 2.48
 
 # The testbench is the same as hme's, and its mutants and coverage are run
