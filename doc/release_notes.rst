@@ -1,6 +1,92 @@
 Laugharne-HME release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 190d2dd. It adds ``hme_compact``, the same engine at 1.125 GHz with the same RTL, clock, SDCs, macros and pin order, in a 2:1 outline of 180.36 x 90.18 um (16,265 um2, 80% of hme's), and its leakage recovery. hme, hme_fast and their recoveries are those of release 1.1, rebuilt bit for bit. All six levels passed the whole sign-off with the release bars in one ``make signoff RELEASE=--release`` run from a clean checkout of that commit, followed by ``make handoff`` for all three variants. The run record of release 1.2 gives the reports, the figures and the views' checksums, and the derivative's run record its closure.
+
+Deliverables
+^^^^^^^^^^^^
+
+The deliverables of releases 1.0 and 1.1 stand unchanged, and the derivative adds its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deliverable
+     - Where
+   * - GDS, abstract LEF, routed netlist and DEF, SPEF, and a Liberty timing view for each of SS, TT and FF, all of the recovered ``hme_compact``
+     - ``make handoff``, into ``build/handoff_hme_compact/`` as ``hme_compact.*``
+   * - Its constraints for each mode and corner, with the port budgets written out as numbers
+     - ``constraints/handoff/hme_compact_*.sdc``, written again by ``make handoff``
+   * - Its settings, outline, pin plan, grid and unit regions, and its design file (hme's SDCs)
+     - ``flow/hme_compact/``, ``flow/unit_regions.py``, ``hme_compact.json``
+   * - Its sign-off configurations, the recovery's with the [frozen] table
+     - ``signoff/hme_compact.toml``, ``signoff/hme_compact_recovery.toml``
+   * - The SHA-256 of the final DEFs of releases 1.0 and 1.1, which ``make signoff`` checks
+     - ``runs/release_1.0.sha256``, ``runs/release_1.1.sha256``
+
+The GDS files of all three variants are now written without time stamps in their library and structure headers, so that every view of a release can be checked against its record. hme's and hme_fast's other views are byte for byte those of release 1.1, and their GDS files differ from release 1.1's only in those headers.
+
+Figures
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - hme_compact
+     - After recovery
+     - hme (release 1.0)
+   * - Die, placed and final utilization (cells and macros over the core)
+     - 16,265 um2, 69.0%, 71.3%
+     - the same
+     - 20,394 um2, 54.9%, 56.5%
+   * - Setup, SS func and shift
+     - +55.1 ps, +1,933 ps at 889 ps
+     - +25.9 ps, +1,933 ps
+     - +34.5 ps, +1,908 ps
+   * - Hold, FF (worst, and at the register-file inputs)
+     - +5.5 ps, +31.1 ps
+     - +6.4 ps, +30.4 ps
+     - +6.9 ps, +29.7 ps
+   * - clk insertion and skew, port registers against the mean (SS, final clock report); port skew (SS, sign-off)
+     - 232.8 ps, 13.8 ps, -3.5 to +5.4 ps; 6.0 ps
+     - 232.8 ps, 13.9 ps, -3.5 to +5.4 ps; 6.0 ps
+     - 236.2 ps, 11.2 ps, -3.4 to +4.7 ps; 5.6 ps
+   * - Placed cells
+     - 56,480
+     - 56,480
+     - 55,742
+   * - Power at TT, static IR drop (worst rail)
+     - 79.3 mW, 1.84% against its 2.38%
+     - 79.2 mW, 1.84%
+     - 79.4 mW, 2.51% against 3%
+   * - SLVT, LVT, RVT
+     - 2.0%, 7.5%, 90.6%
+     - 1.2%, 4.6%, 94.1%
+     - 3.1%, 7.3%, 89.7% (1.2%, 4.5%, 94.3% after recovery)
+   * - Standard-cell leakage at SS
+     - 212 uW
+     - 168 uW
+     - 241 uW (165 uW after recovery)
+   * - Throughput
+     - 1,152 cycles per CTU, 977,000 CTUs/s
+     - the same
+     - the same
+
+Known limits
+^^^^^^^^^^^^
+
+Release 1.0's known limits hold for all three variants. For the derivative in addition:
+
+- Its own IR bar of 2.38% rests on the plan's share for the chip's grid, 0.49% of the 3% at 79.4 mW over hme's area, scaled to the smaller area. No run measured the chip's grid. The integration notes give the chip's share for each variant.
+- The grid was chosen from the layout tool's drop analysis scaled to sign-off's by hme's released layout, and that scaled figure read 0.48 points below what sign-off then gave on the routed derivative (1.36% against 1.84%). Sign-off's figure is the one signed off.
+- The unit regions were a yardstick for density, not fences: the fenced placements lost slack, and the released layout is placed without them.
+- The outline is close to the smallest 2:1 die that holds the pin plan, since the 361 pins that face the hash-table manager keep hme's places up to 167.8 um and the 66 match pins take the rest of the south edge. A smaller derivative needs a manager whose pins move with the edge.
+- Sign-off's equivalence of the recovered derivative proved every compare point.
+
 Release 1.1
 -----------
 

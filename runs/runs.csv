@@ -36,3 +36,9 @@ hme_compact_groute_50887d8,global route (hme_compact run E),41.3,0.0,5.2,0,,,,50
 hme_compact_route_50887d8,detailed route (hme_compact run E),49.8,0.0,5.8,0,0,11189,56480,50887d8,hme_compact.rst
 signoff_hme_compact_50887d8,sign-off (hme_compact; recorded),55.1,0.0,5.5,0,0,11189,56480,50887d8,hme_compact.rst
 recovery_hme_compact_50887d8,recovery ECO sign-off (hme_compact; recorded),25.9,0.0,6.4,0,0,11189,56480,50887d8,hme_compact.rst
+release_190d2dd,sign-off (release 1.2; --release),34.5,0.0,6.9,0,0,11148,55742,190d2dd,release_1_2.rst
+recovery_release_190d2dd,recovery ECO sign-off (release 1.2; --release),25.7,0.0,6.9,0,0,11148,55742,190d2dd,release_1_2.rst
+release_hme_fast_190d2dd,sign-off (hme_fast; release 1.2; --release),58.8,0.0,5.3,0,0,11324,58293,190d2dd,release_1_2.rst
+recovery_release_hme_fast_190d2dd,recovery ECO sign-off (hme_fast; release 1.2; --release),25.8,0.0,5.3,0,0,11324,58293,190d2dd,release_1_2.rst
+release_hme_compact_190d2dd,sign-off (hme_compact; release 1.2; --release),55.1,0.0,5.5,0,0,11189,56480,190d2dd,release_1_2.rst
+recovery_release_hme_compact_190d2dd,recovery ECO sign-off (hme_compact; release 1.2; --release),25.9,0.0,6.4,0,0,11189,56480,190d2dd,release_1_2.rst
