@@ -44,7 +44,15 @@ body = re.sub(r"\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;", r"wire \1scan_out;", b
 open(sys.argv[2], "w").write(head + ";" + body)
 PYTHON
 
-cp -r "$BUILD_DIR/synth_stages" "$work/in/stages"
+# A grade with clock gates at register enables proves them as enables, with
+# the hints that synthesis wrote for them (which hold its stages too).
+clock_gates=as_cells
+hints="$BUILD_DIR/synth_stages"
+if [ "${EQUIV_CLOCK_GATES:-cells}" = enables ]; then
+    clock_gates=as_enables
+    hints="$BUILD_DIR/synth_hints"
+fi
+cp -r "$hints" "$work/in/stages"
 
 {
     echo "input_paths:"
@@ -62,6 +70,7 @@ cp -r "$BUILD_DIR/synth_stages" "$work/in/stages"
     echo "control_rule: off"
     echo "constants: {scan_en: 0}"
     echo "hints: ['in/stages']"
+    echo "clock_gates: $clock_gates"
     echo "threads: $THREADS"
     echo "budget_wall_s: 1200"
     echo "report_json: 'report.json'"

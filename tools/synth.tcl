@@ -38,9 +38,26 @@ read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 # Clock gates that the RTL places
 set_dont_touch [get_cells -quiet -hierarchical *u_icg]
 
+# Clock gates at register enables, for a grade whose settings name them
+# (CLOCK_GATING): the gate cell, the fewest and most register bits behind
+# one gate, the registers that keep their multiplexers, and the setup margin
+# for the clock tree below a gate, which ideal clocks leave out.
+set gating [expr {[info exists ::env(CLOCK_GATING)] && $::env(CLOCK_GATING) ne ""}]
+if {$gating} {
+    source $::env(CLOCK_GATING)
+    set_clock_gating -cells $clock_gate_cell \
+        -min_bits [lindex $clock_gate_bits 0] -max_bits [lindex $clock_gate_bits 1] \
+        -not_behind_gates -except $clock_gate_except
+    set_clock_gating_check -setup $clock_gating_setup_margin
+}
+
 synthesize -stages $out/synth_stages
 
 report_results
 report_cell_usage > $out/synth_cells.rpt
 report_checks -path_count 20 > $out/synth_timing.rpt
 write_netlist $out/synth.v
+if {$gating} {
+    write_hints $out/synth_hints
+    write_register_record $out/synth_registers.tsv
+}
