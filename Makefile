@@ -1,8 +1,9 @@
 # hme: synthesis through global placement, and the CI checks
 
-# Variant: hme, hme_fast at 1.2 GHz or hme_compact in a smaller outline,
-# whose make settings are read after hme's. make fast-TARGET and
-# compact-TARGET make TARGET of hme_fast and hme_compact.
+# Variant: hme, hme_fast at 1.2 GHz, hme_compact in a smaller outline or
+# hme_lp with the clocks of its held registers gated, whose make settings
+# are read after hme's. make fast-TARGET, compact-TARGET and lp-TARGET make
+# TARGET of hme_fast, hme_compact and hme_lp.
 GRADE ?= hme
 include flow/config.mk
 ifneq ($(GRADE),hme)
@@ -22,6 +23,8 @@ export PLATFORM_DIR
 export THREADS
 export SHIFT_SDC
 export GRADE_SETTINGS
+export CLOCK_GATING
+export EQUIV_CLOCK_GATES
 export FLOW_DIR := flow
 export BUILD_DIR := $(BUILD)
 
@@ -54,7 +57,7 @@ $(STAMPS)/$(1): FORCE $(2)
 endef
 
 # Stages
-$(eval $(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) flow/settings.tcl $(GRADE_SETTINGS) tools/synth.tcl tools/tools.mk,$(SYNTHESIZE) $(RTL_FILES)))
+$(eval $(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) flow/settings.tcl $(GRADE_SETTINGS) $(CLOCK_GATING) tools/synth.tcl tools/tools.mk,$(SYNTHESIZE) $(RTL_FILES)))
 $(BUILD)/synth.v: $(STAMPS)/synth
 	@mkdir -p $(LOGS)
 	$(SYNTHESIZE) > $(LOGS)/synth.log 2>&1 || { tail -30 $(LOGS)/synth.log; exit 1; }
@@ -107,10 +110,11 @@ $(eval $(call stamp,cts,$(BUILD)/6_place.def flow/cts.tcl $(TIMED),$(LAYOUT)))
 $(BUILD)/7_cts.odb: $(STAMPS)/cts
 	$(call run_layout,cts,7_cts)
 
-# The clock report runs right behind the tree and prints PASS or FAIL. Repair
-# waits for it but is not redone when only the report changes.
+# The clock report runs right behind the tree, at all three corners, and
+# prints PASS or FAIL. Repair waits for it but is not redone when only the
+# report changes.
 $(BUILD)/clock_report.txt: $(BUILD)/7_cts.odb flow/clock_report.tcl
-	CLOCK_DB=$< CLOCK_REPORT=$@ $(call run_layout,clock_report,clock_report)
+	TIMING_CORNERS="slow typical fast" CLOCK_DB=$< CLOCK_REPORT=$@ $(call run_layout,clock_report,clock_report)
 	@tail -1 $@
 
 $(eval $(call stamp,repair,$(BUILD)/7_cts.odb flow/repair.tcl $(TIMED),$(LAYOUT)))
@@ -165,9 +169,8 @@ $(RECOVERY)/final.gds: $(STAMPS)/recovery_gds
 	@$(call write_gds,$(RECOVERY)/final.def,$@,$(RECOVERY)/logs/gds.log)
 
 # Hand-off views for chip integration, from each grade's recovered
-# database, in build/handoff/, build/handoff_hme_fast/ and
-# build/handoff_hme_compact/. The
-# timing views take a copy of the functional SDC without its port drivers,
+# database, in build/handoff/, build/handoff_hme_fast/,
+# build/handoff_hme_compact/ and build/handoff_hme_lp/. The timing views take a copy of the functional SDC without its port drivers,
 # because a driving cell on the clock port is counted into every arc of the
 # model. Each corner's view is written in a session of its own, and so are
 # the hand-off SDCs, whose port delays carry that corner's clock arrival.
@@ -181,6 +184,7 @@ handoff:
 	@$(MAKE) --no-print-directory GRADE=hme views
 	@$(MAKE) --no-print-directory GRADE=hme_fast views
 	@$(MAKE) --no-print-directory GRADE=hme_compact views
+	@$(MAKE) --no-print-directory GRADE=hme_lp views
 
 views: $(RECOVERY)/final.gds
 	rm -rf $(HANDOFF)
@@ -234,14 +238,15 @@ define run_parts
 endef
 
 # Whole sign-off from a clean checkout, then the project's own checks, for
-# both grades. It runs outside CI, one at a time on this machine.
+# every variant. It runs outside CI, one at a time on this machine.
 SIGNOFF_PARTS := release-def signoff-run critical-paths scan-sim xcheck clock-report check-floorplan vt-mix \
 	recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix
 FAST_PARTS := $(addprefix fast-,signoff-run critical-paths scan-sim xcheck clock-report check-floorplan vt-mix ir-check \
 	recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix recovery-ir-check)
 COMPACT_PARTS := $(subst fast-,compact-,$(FAST_PARTS))
-signoff: gds recovery fast-gds fast-recovery compact-gds compact-recovery
-	$(call run_parts,$(SIGNOFF_PARTS) $(FAST_PARTS) $(COMPACT_PARTS))
+LP_PARTS := $(subst fast-,lp-,$(FAST_PARTS))
+signoff: gds recovery fast-gds fast-recovery compact-gds compact-recovery lp-gds lp-recovery
+	$(call run_parts,$(SIGNOFF_PARTS) $(FAST_PARTS) $(COMPACT_PARTS) $(LP_PARTS))
 
 fast-%:
 	@$(MAKE) --no-print-directory GRADE=hme_fast $*
@@ -249,10 +254,14 @@ fast-%:
 compact-%:
 	@$(MAKE) --no-print-directory GRADE=hme_compact $*
 
-# Releases 1.0 and 1.1 rebuild bit for bit: the final DEFs of hme, hme_fast
-# and their recoveries keep the SHA-256 that the release runs gave them.
+lp-%:
+	@$(MAKE) --no-print-directory GRADE=hme_lp $*
+
+# Releases 1.0 to 1.2 rebuild bit for bit: the final DEFs of hme, hme_fast,
+# hme_compact and their recoveries keep the SHA-256 that the release runs
+# gave them.
 release-def:
-	sha256sum --check runs/release_1.0.sha256 runs/release_1.1.sha256
+	sha256sum --check runs/release_1.0.sha256 runs/release_1.1.sha256 runs/release_1.2.sha256
 
 # make signoff RECORD=--record writes the run's figures to runs/signoff.csv,
 # which later runs are held to. RELEASE=--release applies the release bars,
@@ -350,8 +359,9 @@ runs/$(GRADE)_routed.png: $(BUILD)/final.def flow/image_routed.tcl
 
 CI_PARTS := signoff-ci ci-flow early equiv scan-sim check-floorplan xcheck \
 	fast-signoff-ci fast-ci-flow fast-early fast-equiv fast-check-floorplan \
-	compact-ci-flow compact-early compact-equiv compact-check-floorplan
-# CI first places the three variants side by side, then runs the parts
+	compact-ci-flow compact-early compact-equiv compact-check-floorplan \
+	lp-ci-flow lp-early lp-equiv lp-check-floorplan
+# CI first places the four variants side by side, then runs the parts
 # CI_JOBS at a time, each into a log of its own, at a thread count pinned
 # for CI.
 CI_JOBS ?= 3
@@ -359,7 +369,7 @@ ci: THREADS = 5
 ci:
 	@mkdir -p build/ci
 	@rm -f build/ci/*.result
-	$(MAKE) --no-print-directory -j3 ci-place-place ci-place-fast-place ci-place-compact-place
+	$(MAKE) --no-print-directory -j4 ci-place-place ci-place-fast-place ci-place-compact-place ci-place-lp-place
 	-@$(MAKE) --no-print-directory -k -j$(CI_JOBS) $(addprefix ci-part-,$(CI_PARTS))
 	@for part in $(CI_PARTS); do \
 		if [ "$$(cat build/ci/$$part.result 2>/dev/null)" != passed ]; then echo "== $$part failed"; tail -30 build/ci/$$part.log; fi; \

@@ -34,6 +34,62 @@ foreach {clock limit} $limits {
     dict set latency $clock $found
 }
 
+# Clock gates
+# Slew at each gate's output and at the clock pins that it drives, at every
+# corner loaded. Sign-off holds clock pins to 60 ps at the typical corner,
+# and nothing buffers a gate's output, so the gate's drive alone must hold
+# it.
+set clock_slew_limit 60.0
+proc worst_slew {pins corner} {
+    set worst 0.0
+    foreach pin $pins {
+        sta::redirect_string_begin
+        report_slews -scenes $corner $pin
+        set text [sta::redirect_string_end]
+        foreach {- high} [regexp -all -inline {[0-9.]+:([0-9.]+)} $text] {
+            set worst [expr {max($worst, $high)}]
+        }
+    }
+    return $worst
+}
+set gates {}
+foreach inst [get_cells -quiet -filter "ref_name =~ ICG*"] {
+    set output [get_pins -of_objects $inst -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    set kind [expr {[string match *u_icg [get_full_name $inst]] ? "rtl" : "inserted"}]
+    set slews [lmap corner $corner_names {worst_slew [concat $output $loads] $corner}]
+    lappend gates [list [get_full_name $inst] [get_property $inst ref_name] $kind [llength $loads] {*}$slews]
+}
+puts $report ""
+puts $report "clock gates: worst slew at the output and its loads (limit: $clock_slew_limit ps at typical)"
+puts $report [format "  %-10s %6s %6s [join [lmap corner $corner_names {format %10s $corner}]]" kind gates loads]
+set slew_failed 0
+foreach kind {rtl inserted} {
+    set group [lsearch -all -inline -index 2 $gates $kind]
+    if {![llength $group]} {
+        continue
+    }
+    set loads [tcl::mathop::+ {*}[lmap gate $group {lindex $gate 3}]]
+    set worst {}
+    for {set index 0} {$index < [llength $corner_names]} {incr index} {
+        lappend worst [tcl::mathfunc::max {*}[lmap gate $group {lindex $gate [expr {4 + $index}]}]]
+    }
+    puts $report [format "  %-10s %6d %6d [join [lmap value $worst {format %10.1f $value}]]" $kind [llength $group] $loads]
+}
+set typical [lsearch $corner_names typical]
+if {$typical >= 0} {
+    foreach gate [lsort -real -decreasing -index [expr {4 + $typical}] $gates] {
+        if {[lindex $gate [expr {4 + $typical}]] <= $clock_slew_limit} {
+            break
+        }
+        puts $report [format "    %8.1f  %s (%s, %d loads)" [lindex $gate [expr {4 + $typical}]] [lindex $gate 0] [lindex $gate 1] [lindex $gate 3]]
+        incr slew_failed
+    }
+}
+if {$slew_failed} {
+    incr failed
+}
+
 # Port registers
 # Registers that a port reaches, or that reach a port, through logic alone.
 # Scan ports are left out because scan_en holds them off in this mode.

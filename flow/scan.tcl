@@ -63,6 +63,22 @@ if {$plain_flops > 0} {
     error "$plain_flops flops have no scan twin"
 }
 
+# Clock gates
+# Every gate's test enable joins scan_en, so that in shift each register is
+# clocked. The RTL's gates come with it there; gates that synthesis inserts
+# at register enables come with it tied low.
+set joined_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    if {[$test_enable getNet] ne $scan_enable} {
+        $test_enable disconnect
+        $test_enable connect $scan_enable
+        incr joined_gates
+    }
+}
+puts "clock gates joined to $scan_enable_port: $joined_gates"
+
 set micron [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0

@@ -1,0 +1,1 @@
+# hme_lp settings, read after flow/settings.tcl (um unless marked)
