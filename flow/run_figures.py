@@ -23,7 +23,7 @@ def main():
     hold = float(re.search(r"^worst slack min (\S+)", timing, re.M).group(1))
     tns = float(re.search(r"^tns max (\S+)", timing, re.M).group(1))
     area = float(re.search(r"^Design area (\S+) um\^2", timing, re.M).group(1))
-    overflow = float(re.search(r"GPL-1019\] Final overflow: (\S+)", place_log).group(1))
+    overflow = float(re.search(r"Final overflow: (\S+)", place_log).group(1))
     components = re.search(r"^COMPONENTS.*?^END COMPONENTS", placed, re.S | re.M).group(0)
     cells = sum(1 for line in components.splitlines() if line.lstrip().startswith("- ") and "TAPCELL" not in line)
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()

@@ -76,7 +76,7 @@ Each run went as far as its figures allowed. Slacks are setup at SS in func and 
 
 Run A was the free placement in the new outline, with the faster grade's grid. It met timing at global placement by more than hme did (+57.6 ps against +45.3 ps) and had no overflow at global route, so the outline and the data flow were not what limited the derivative. Its database was the one on which the grids below were compared.
 
-Run B put fences on the regions of the seven large units and left the small ones free. The placer keeps every cell that belongs to no region out of all regions (GPL-9040, "Regions that hold cells are closed to all others, whatever their type"), so the register-file wrappers, the sequencer, the registers and the placer's own buffers all went into the one free corner in the south-east, far from their macros and ports. The row-hash buffers' wrappers stood more than 100 um east of their macros. Setup read -15.2 ps at placement, and the run was stopped there.
+Run B put fences on the regions of the seven large units and left the small ones free. The placer keeps every cell that belongs to no region out of all regions, whatever the type of the region, so the register-file wrappers, the sequencer, the registers and the placer's own buffers all went into the one free corner in the south-east, far from their macros and ports. The row-hash buffers' wrappers stood more than 100 um east of their macros. Setup read -15.2 ps at placement, and the run was stopped there.
 
 Run F gave every unit a region, the wrappers with the unit that they serve, and the regions tiled the core but for two rows along the south edge, which the tie cells of constant outputs need. The placer added no buffers while the regions stood, and the regions were removed after global placement, so the tree and the repair could place their cells anywhere. Setup read +32.3 ps after repair and +21.7 ps at global route, 20 ps worse than run E, with five overflows where the fenced units met. The fenced placement read 78% in the west half and 60% in the east, the west regions at 81 to 84%. The fences held each unit where the plan put it, but in denser boxes than the placer chose by itself and with longer paths between units, so the derivative places freely (``make compact-place UNIT_FENCES=1`` gives run F again).
 
@@ -99,7 +99,7 @@ On hme's released layout the tool reads 3.03% at 102 mW where sign-off reads 2.5
     C      1.24 %     1.03 %   1.39 %         1.58 %         79.33 mW      u_colst1, u_colst0
     E      1.64 %     1.36 %   1.61 %         1.84 %         79.32 mW      u_colst1, u_colst0
 
-Sign-off's worst drop lies at the column-state macros, whose 1.5 mW each the tool does not see, while the tool's worst lies among the standard cells. Once the standard cells' grid is strong, the macros' share sets the worst drop, and hme's ratio no longer holds: it read 0.48 to 0.55 points low. Both grids still meet the bar. Grid C left three router faults at the pins of ``u_cand3``, and run D, with the M7 straps alone, six at two of its pins: the M6 straps end 1 um before the macro, beside the M6-M7 vias of the strap in front of its pin face, and the router could not reach those pins clean (DRT-9984, "violations at obstructions, pins or supply wires do not move"); rerouting the nets did not clear them. The M7 straps therefore stay at the faster grade's 10.8 um, and the M5 straps go to 2.7 um, where the M5 tracks were 13% used at global route. Grid E routed with no fault and reads 1.84% at sign-off, 0.54 points inside the bar, at 79.3 mW, so the bar stays 2.38%.
+Sign-off's worst drop lies at the column-state macros, whose 1.5 mW each the tool does not see, while the tool's worst lies among the standard cells. Once the standard cells' grid is strong, the macros' share sets the worst drop, and hme's ratio no longer holds: it read 0.48 to 0.55 points low. Both grids still meet the bar. Grid C left three router faults at the pins of ``u_cand3``, and run D, with the M7 straps alone, six at two of its pins: the M6 straps end 1 um before the macro, beside the M6-M7 vias of the strap in front of its pin face, and the router could not reach those pins clean. It reported the faults as lying at fixed shapes, which its later rounds do not move, and rerouting the nets did not clear them. The M7 straps therefore stay at the faster grade's 10.8 um, and the M5 straps go to 2.7 um, where the M5 tracks were 13% used at global route. Grid E routed with no fault and reads 1.84% at sign-off, 0.54 points inside the bar, at 79.3 mW, so the bar stays 2.38%.
 
 Closure
 -------
