@@ -28,7 +28,7 @@ export EQUIV_CLOCK_GATES
 export FLOW_DIR := flow
 export BUILD_DIR := $(BUILD)
 
-.PHONY: unit-regions release-def ir-check recovery-ir-check grid-drop negative-endpoints register-file-inputs views synth scan floorplan pins grid place cts repair groute route eco final gds recovery handoff view-check ci-flow equiv check-floorplan early signoff-ci ci image image-routed clock-report vt-mix signoff signoff-run critical-paths recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix FORCE
+.PHONY: power-breakdown recovery-power-breakdown unit-regions release-def ir-check recovery-ir-check grid-drop negative-endpoints register-file-inputs views synth scan floorplan pins grid place cts repair groute route eco final gds recovery handoff view-check ci-flow equiv check-floorplan early signoff-ci ci image image-routed clock-report vt-mix signoff signoff-run critical-paths recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix FORCE
 
 synth: $(BUILD)/synth.v
 scan: $(BUILD)/2_scan.odb
@@ -244,7 +244,7 @@ SIGNOFF_PARTS := release-def signoff-run critical-paths scan-sim xcheck clock-re
 FAST_PARTS := $(addprefix fast-,signoff-run critical-paths scan-sim xcheck clock-report check-floorplan vt-mix ir-check \
 	recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix recovery-ir-check)
 COMPACT_PARTS := $(subst fast-,compact-,$(FAST_PARTS))
-LP_PARTS := $(subst fast-,lp-,$(FAST_PARTS))
+LP_PARTS := $(subst fast-,lp-,$(FAST_PARTS)) lp-power-breakdown lp-recovery-power-breakdown
 signoff: gds recovery fast-gds fast-recovery compact-gds compact-recovery lp-gds lp-recovery
 	$(call run_parts,$(SIGNOFF_PARTS) $(FAST_PARTS) $(COMPACT_PARTS) $(LP_PARTS))
 
@@ -291,6 +291,14 @@ ir-check:
 
 recovery-ir-check:
 	python3 flow/ir_check.py build/signoff/$(GRADE)_recovery/report.json $(IR_LIMIT_PERCENT)
+
+# Power at TT by group and by unit, from the last sign-off run's
+# per-instance power report and the workload's activity
+power-breakdown:
+	python3 flow/power_breakdown.py build/signoff/$(GRADE) --limits signoff/$(GRADE).limits.toml --csv build/signoff/$(GRADE)/power_breakdown.csv
+
+recovery-power-breakdown:
+	python3 flow/power_breakdown.py build/signoff/$(GRADE)_recovery --limits signoff/$(GRADE).limits.toml --csv build/signoff/$(GRADE)_recovery/power_breakdown.csv
 
 recovery-scan-sim:
 	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(RECOVERY)/final.v

@@ -80,9 +80,12 @@ foreach net $trunk_nets {
 # wires are estimated on M5, where the tree's long runs go, because the
 # platform's default clock resistance is M1's.
 set_wire_rc -clock -layer M5
+if {![info exists clock_tree_buffers]} {
+    set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+}
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    -buf_list $clock_tree_buffers
 detailed_placement
 
 estimate_parasitics -placement
