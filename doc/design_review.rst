@@ -1,7 +1,7 @@
 Laugharne-HME design review
 ===========================
 
-The plan was reviewed against the requirements before any design work, again later for cases of ordering, slots and resets, once more for the faster grade ``hme_fast`` (R17 to R21), and for the compact derivative ``hme_compact`` (R22 to R29). Each row gives the case that failed on the plan as first written, how the design now handles it, and the test or run that shows it. The tests are runs of the top-level testbench (``+test=NAME``) unless another script is named.
+The plan was reviewed against the requirements before any design work, again later for cases of ordering, slots and resets, once more for the faster grade ``hme_fast`` (R17 to R21), and for the compact derivative ``hme_compact`` (R22 to R29), and for the low-power grade ``hme_lp`` (R30 to R37). Each row gives the case that failed on the plan as first written, how the design now handles it, and the test or run that shows it. The tests are runs of the top-level testbench (``+test=NAME``) unless another script is named.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,43 @@ The plan was reviewed against the requirements before any design work, again lat
      - minor
      - None needed: the project's clock report holds every 889 ps variant to 44.45 ps.
      - The derivative's clock report.
+   * - R30
+     - An ICGx1 that drives about 16 scan registers directly gives 86 to 107 ps of slew at TT, against sign-off's 60 ps clock slew limit, and the flow's repair does not see the limit, since the SDC sets none and Liberty allows 320 ps.
+     - serious
+     - Synthesis inserts ICGx3, which holds 16 clock pins near 35 ps, and no gate gets more than 16 register bits. The clock report behind the tree lists the worst slew below every gate at SS, TT and FF and fails above 60 ps at TT. The tree builder still put one or two buffers below 13 gates whose registers lie up to 40 um apart, which the grade's run record lists as open against the plan's rule.
+     - The clock report after the tree (inserted gates 37.8 ps at TT, RTL gates 38.8 ps), which failed once with its limit set to 30 ps on a copy of the script, and sign-off's clock slew item on hme_lp (31.2 ps at TT).
+   * - R31
+     - Behind an ICGx1 with 16 loads, the recovery's swap of the registers moves their clock pins by about 1.1 ps at SS and stops on its 1 ps check, and a gated output register drifts about 22 ps more between SS and FF than one behind a BUFx12f leaf.
+     - serious
+     - The stronger gates of R30. The recovery's clock-pin check and the three-corner clock report were run on the first routed database of each layout run.
+     - The recovery's log (clock pins moved at most 0.51 ps) and the final clock report at SS, TT and FF on hme_lp and its recovery (port registers -4.8 to +11.2 ps against 44.45 ps).
+   * - R32
+     - The output registers of the insert, request and match skid buffers load under ``ins_ready``, ``req_ready`` and ``mat_ready`` in the same cycle. Synthesis times them with ideal clocks and would gate them, and with the tree built ``mat_ready`` into the match skid would lose about 100 ps at SS, from +43.7 ps to about -55 ps.
+     - serious
+     - These registers, the insert skid entry and their valid flags keep their multiplexers (listed in the grade's clock-gating settings), synthesis gets a clock-gating setup margin of 100 ps, and enable timing is judged at sign-off with propagated clocks. The synthesis record lists every register left ungated and why.
+     - The synthesis record in the grade's run record (471 registers loaded from a port, 431 in small sets, 234 behind RTL gates), and sign-off's setup items at SS: the worst enable of an inserted gate has +172.9 ps and ``mat_ready`` into the match skid +53.0 ps.
+   * - R33
+     - The plan's first table counted a register as gated when its clock pin toggled less often than the clock, so registers behind the RTL's gates that are open in nearly every cycle showed as free-running.
+     - serious
+     - ``flow/power_breakdown.py`` classifies registers by tracing each clock pin through the tree to its port, counts every cell on the traces as clock tree whatever its flavour, and checks its total against sign-off's power.
+     - ``make power-breakdown`` on hme (8,963 registers behind 12 RTL gates, 5,915 free-running, 4,666 held, 79.436 mW as sign-off), which failed once on a copy of the power report with one line cut.
+   * - R34
+     - The estimate charged 0.45 mW for some 300 gates, where their clock pins and closed-state internal energy come to 0.6 to 0.75 mW.
+     - minor
+     - The estimate is restated at 0.75 mW for the gates.
+     - The breakdown of hme_lp: the 323 inserted gates draw 0.38 mW at TT.
+   * - R35
+     - A missed power goal left open after three attempts would fail both low-power levels under the release bars, and with them the one release run of all eight levels.
+     - serious
+     - If the goal stays open, hme_lp and hme_lp_recovery are signed off without the release bars and listed as not signed off, while the other six levels keep them.
+     - Not needed so far: the recorded sign-off read 72.53 mW against 73.5. The release run's record will show it.
+   * - R36
+     - The flow's own power report reads no activity and takes every clock pin to toggle in every cycle, so it shows none of the gating's saving at placement.
+     - serious
+     - Power is judged only by sign-off's power check with the workload's activity on each routed layout, and the tree's share only after the tree is built.
+     - The power column of the grade's run table (73.18 mW for run A and 72.53 mW for run B, both by sign-off's power check on the routed layout).
+   * - R37
+     - The project's equivalence of the placed netlist treats clock gates as cells by default, so the registers behind inserted gates do not match a reference with hold multiplexers, and CI's equivalence part would fail on the first landing.
+     - serious
+     - The grade's equivalence reads clock gates as enables, with the hints that synthesis writes for them, from its first synthesis, and CI runs it.
+     - ``make lp-equiv`` in CI, which proves the placed netlist equal to the RTL with the inserted gates read as enables.

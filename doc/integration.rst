@@ -1,7 +1,7 @@
 Laugharne-HME integration notes
 ===============================
 
-hme is one flat ASAP7 macro of 201.96 x 100.98 um that runs the hash block-matching engine of one encoder core at 1.125 GHz. Its faster grade ``hme_fast`` runs the same design at 1.2 GHz in the same outline, and the last section but one says what differs. The chip places four engines, each abutting its hash-table manager on the south edge. The function and the port behaviour are on the interface page, and the design itself in the specification.
+hme is one flat ASAP7 macro of 201.96 x 100.98 um that runs the hash block-matching engine of one encoder core at 1.125 GHz. Its faster grade ``hme_fast`` runs the same design at 1.2 GHz in the same outline, the compact derivative ``hme_compact`` runs it in 80% of the area, and the low-power grade ``hme_lp`` gates the clocks of its held registers in hme's outline. A section for each says what differs. The chip places four engines, each abutting its hash-table manager on the south edge. The function and the port behaviour are on the interface page, and the design itself in the specification.
 
 Unless another run is named, the figures come from the release runs of releases 1.0 and 1.1, which gave hme the same figures, as their run records show.
 
@@ -368,10 +368,58 @@ The chip's drop above a block grows with the current per unit area. At hme's cur
 
 The hand-off SDCs and timing views carry the derivative's own insertion, about 3 ps shorter than hme's for ``clk`` and 18 ps shorter for ``hclk`` at SS, since its tree spans a smaller die. Its Vt mix after recovery lies far inside the chip's budget.
 
+The low-power grade hme_lp
+--------------------------
+
+``hme_lp`` is hme with clock gates that synthesis inserted at the enables of its held registers. Its function, RTL, outline, pins with their places and layers, power pins, modes, resets, scan chains and port budgets are hme's, and the macro and its Liberty cell are named ``hme``, so it drops into hme's place in the chip. ``make handoff`` writes its views into ``build/handoff_hme_lp/`` (``hme_lp.gds``, ``.lef``, ``.v``, ``.def``, ``.spef`` and ``hme_lp_SS.lib`` to ``hme_lp_FF.lib``) and its SDCs into ``constraints/handoff/hme_lp_MODE_CORNER.sdc``, from its recovered database. The figures below come from its run record and from the final clock report of its recovered layout.
+
+There are 323 inserted gates with 3 to 16 registers each, 4,473 registers in all. 310 of them drive their registers directly, and 13 whose registers lie far apart drive one or two tree buffers. Their test enables join the ``scan_en`` tree like those of the RTL's gates, so with ``scan_en`` high every gate is open, every register is clocked, and the nine chains shift at 200 MHz as in hme. The chains, their order and their lengths are hme's. An ATPG tool must read the gates' test enables as held high in shift. In mode ``func`` ``scan_en`` is held low by case analysis as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - hme
+     - hme_lp
+   * - ``clk`` insertion, mean at SS, TT and FF
+     - 236.2, 175.6 and 142.0 ps
+     - 254.2, 187.0 and 149.2 ps
+   * - ``clk`` skew at SS
+     - 11.2 ps
+     - 25.0 ps
+   * - ``hclk`` insertion, mean at SS, TT and FF
+     - 140.3, 102.2 and 81.0 ps
+     - 136.9, 102.7 and 83.6 ps
+   * - Port registers against the mean arrival, worst at any corner
+     - 4.9 ps, limit 44.45 ps
+     - 11.2 ps, limit 44.45 ps
+   * - Worst clock-pin slew at TT
+     - 34.8 ps
+     - 31.1 ps
+   * - Power at TT, workload activity
+     - 79.4 mW (79.3 mW after recovery)
+     - 72.5 mW (72.4 mW after recovery)
+   * - of which registers, clock tree and gates, other logic, register files
+     - 25.0, 8.5, 7.6 and 38.3 mW
+     - 20.1, 6.5, 7.5 and 38.3 mW (after recovery)
+   * - Block's static IR drop, worst rail, every M9 strap fed
+     - 2.51%
+     - 2.50%
+   * - SLVT, LVT and RVT after recovery
+     - 1.2%, 4.5% and 94.3%
+     - 1.4%, 5.4% and 93.1%
+   * - Standard-cell leakage at SS, before and after recovery
+     - 241 and 165 uW
+     - 280 and 199 uW
+
+The tree of ``clk`` is built from BUFx4 and BUFx8 only, to save power, so its insertion is about 18 ps longer than hme's at SS and 7 ps at FF, and the hand-off SDCs and timing views carry it. The chip's tree must lead the block's pin by that much more than for hme. The skew at the registers is larger, since the gated registers sit one gate delay behind the tree's leaves, but the registers on port paths stay within 11.2 ps of the mean.
+
+Each engine draws about 6.9 mW less than hme at TT, or 27.6 mW for four. The register files and the registers behind the RTL's own gates, which are open in most cycles, are now three quarters of it. The static drop hardly falls, because its worst lies at the column-state macros, whose power is fixed, so the chip's share of the 3% per rail stays as for hme. The leakage at SS is higher than hme's because the tree's buffers and most of the gates are LVT or SLVT, which the recovery leaves alone, as it does every clock cell. It still lies far inside the chip's Vt budget.
+
 Not checked and open
 --------------------
 
-For all three variants:
+For all four variants:
 
 - The IR drop was judged with every M9 strap fed, as said above.
 - The register-file paths, power and IR rest on typical-only views.

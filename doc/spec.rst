@@ -392,3 +392,30 @@ With release 1.0's current over 16,265 um2 instead of 20,394 um2, the chip's sha
 
 Port registers must reach within 44.45 ps of the mean clock arrival, as in hme (review finding R29).
 
+
+Low-power grade hme_lp
+----------------------
+
+``hme_lp`` is hme with the clocks of its held registers gated. It has hme's RTL, design data, clocks, modes, uncertainties, port budgets, macros, outline, pins and power grid, so it takes hme's place in the chip, and its power at TT with the testbench's workload must be at most 73.5 mW by sign-off, 7.4% below hme's 79.4 mW. In hme, 4,666 registers on the free-running clock hold their value through a multiplexer that feeds their own output back, and their enables load in a median 0.3% of cycles, yet their clock pins toggle in every cycle.
+
+Synthesis turns those enables into the kit's clock gate with a test enable (``ICGx3_ASAP7_75t_R``), from 4 to 16 register bits a gate. A gate is meant to drive its registers directly, with no buffer below it, and ICGx3 keeps the slew at 16 clock pins near 35 ps at TT, where an ICGx1 would pass the 60 ps clock slew limit of sign-off (review finding R30). Where a gate's registers lie far apart the tree builder still puts a buffer or two below it: 13 of the 323 gates have them in the closed layout, for registers spread over up to 40 um. The layout resizes gates and changes their flavour as it does other clock cells (in the closed layout 178 of the 323 are still ICGx3, most of them now LVT, 31 are ICGx1 or ICGx2 and 114 are stronger), and the clock report behind the tree lists the worst slew below every gate at SS, TT and FF. Every gate's test enable joins the ``scan_en`` tree after synthesis, so in mode ``shift`` every register is clocked and all nine chains shift at 200 MHz.
+
+Not every enable gets a gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Why they keep their multiplexer
+   * - Output registers of the insert, request and match skid buffers, the insert skid entry, and their valid flags
+     - They load under ``ins_ready``, ``req_ready`` and ``mat_ready`` in the same cycle. Below a gate the enable would arrive one gate delay early and need the gate's longer setup, about 100 ps at SS, and ``mat_ready`` into the match skid would go from +43.7 ps to about -55 ps (review finding R32).
+   * - Enables shared by fewer than four bits, such as the 128 three-bit ``kept`` entries of lookup
+     - A gate's own clock pin costs about as much as three registers' clock pins.
+   * - Registers behind the RTL's clock gates
+     - No register goes behind two gates in series.
+
+The row-hash and column-hash datapath registers have no enable and stay as they are, as do the RTL's own gates. Synthesis gets a clock-gating setup margin of 100 ps for the tree below a gate, which ideal clocks leave out, and enable timing is judged with propagated clocks after the tree. Registers keep their RTL names, so the sign-off RTL check pairs them. The project's equivalence of the placed netlist reads the inserted gates as enables, as sign-off's does (review finding R37).
+
+Behind the gates the tree drives fewer loads, and every tree buffer toggles in every cycle, so the grade builds its tree from BUFx4 and BUFx8 only, without hme's BUFx12f leaves. That is 16 ps more insertion at SS for 0.65 mW less at TT, with every clock pin within the slew limit and the port registers within 44.45 ps of the mean arrival. With less power on hme's grid the static drop falls, and the grade is held to hme's 2.51% (``make lp-ir-check``), since the chip's share at lower power is no larger than at hme's.
+
+It has its own design file (``hme_lp.json``), settings (``flow/hme_lp/settings.tcl`` and ``flow/hme_lp/clock_gating.tcl``), outline file with hme's figures, and sign-off configurations, and it builds into ``build/hme_lp/`` with ``make lp-TARGET``.

@@ -28,7 +28,7 @@ def main():
     cells = sum(1 for line in components.splitlines() if line.lstrip().startswith("- ") and "TAPCELL" not in line)
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
 
-    print(f"{args.run},global placement,{setup:.1f},{tns:.1f},{hold:.1f},{overflow:.3f},,{area:.0f},{cells},{commit},{args.record}")
+    print(f"{args.run},global placement,{setup:.1f},{tns:.1f},{hold:.1f},{overflow:.3f},,{area:.0f},{cells},{commit},{args.record},")
 
 
 if __name__ == "__main__":

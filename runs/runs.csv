@@ -1,44 +1,51 @@
-run,stage,setup_wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,commit,record
-first_placement,global placement,56.5,0.0,-7.9,0.099,,10917,52828,9cbd618,first_placement.rst
-placement_2b39582,global placement,47.1,0.0,-6.6,0.099,,10873,52173,2b39582,
-first_signoff_077f0a7,sign-off,25.3,0.0,4.1,,128,11131,55607,077f0a7,first_signoff.rst
-first_signoff_b001d34,sign-off,25.3,0.0,4.1,0,0,11131,55607,b001d34,first_signoff.rst
-first_signoff_d3eb987,sign-off,25.3,0.0,4.1,0,0,11131,55607,d3eb987,first_signoff.rst
-signoff_6be5b7a,sign-off,25.3,0.0,4.1,0,0,11131,55607,6be5b7a,routed_wires.rst
-signoff_6db60db,sign-off,31.9,0.0,4.1,0,0,11142,55689,6db60db,routed_wires.rst
-recovery_6db60db,recovery ECO sign-off,26.4,0.0,4.1,0,0,11142,55689,6db60db,recovery.rst
-trial_b8af01a,sign-off (trial build; --release; not recorded),34.5,0.0,6.9,0,0,11148,55742,b8af01a,closure.rst
-recovery_trial_b8af01a,recovery ECO sign-off (trial; --release; not recorded),25.7,0.0,6.9,0,0,11148,55742,b8af01a,closure.rst
-signoff_74f2b5d,sign-off (recorded),34.5,0.0,6.9,0,0,11148,55742,74f2b5d,closure.rst
-recovery_74f2b5d,recovery ECO sign-off (recorded),25.7,0.0,6.9,0,0,11148,55742,74f2b5d,closure.rst
-release_dcbcb75,sign-off (release 1.0; --release),34.5,0.0,6.9,0,0,11148,55742,dcbcb75,release.rst
-recovery_release_dcbcb75,recovery ECO sign-off (release 1.0; --release),25.7,0.0,6.9,0,0,11148,55742,dcbcb75,release.rst
-hme_released_at_833_4d9218d,release 1.0 routed database timed at 833 ps (own extraction; no repair),-28.1,-553.7,,,,11148,55742,4d9218d,hme_fast.rst
-hme_fast_placement_4d9218d,global placement (hme_fast at 833 ps),77.5,0.0,-10.2,,,10992,53628,4d9218d,hme_fast.rst
-hme_fast_groute_4d9218d,global route (hme_fast),52.6,0.0,6.5,0,,11324,58293,4d9218d,hme_fast.rst
-signoff_hme_fast_4d9218d,sign-off (hme_fast; recorded),58.8,0.0,5.3,0,0,11324,58293,4d9218d,hme_fast.rst
-recovery_hme_fast_4d9218d,recovery ECO sign-off (hme_fast; recorded),25.8,0.0,5.3,0,0,11324,58293,4d9218d,hme_fast.rst
-release_125dc28,sign-off (release 1.1; --release),34.5,0.0,6.9,0,0,11148,55742,125dc28,release_1_1.rst
-recovery_release_125dc28,recovery ECO sign-off (release 1.1; --release),25.7,0.0,6.9,0,0,11148,55742,125dc28,release_1_1.rst
-release_hme_fast_125dc28,sign-off (hme_fast; release 1.1; --release),58.8,0.0,5.3,0,0,11324,58293,125dc28,release_1_1.rst
-recovery_release_hme_fast_125dc28,recovery ECO sign-off (hme_fast; release 1.1; --release),25.8,0.0,5.3,0,0,11324,58293,125dc28,release_1_1.rst
-hme_compact_a_placement,global placement (hme_compact run A: faster grade's grid),57.6,0.0,-10.4,0.0996,,10823,52684,50887d8,hme_compact.rst
-hme_compact_a_groute,global route (hme_compact run A),46.1,0.0,7.3,0,,,,50887d8,hme_compact.rst
-hme_compact_b_placement,global placement (hme_compact run B: fences on seven units; stopped),-15.2,-19.6,-10.2,0.0975,,10845,52948,50887d8,hme_compact.rst
-hme_compact_f_placement,global placement (hme_compact run F: fences tiling the core; no buffering),-348.0,-237848.9,-10.4,0.0975,,10650,50449,50887d8,hme_compact.rst
-hme_compact_f_groute,global route (hme_compact run F; stopped),21.7,0.0,7.0,5,,,,50887d8,hme_compact.rst
-hme_compact_c_groute,global route (hme_compact run C: M7 5.4 um and M5 2.7 um),41.1,0.0,5.2,0,,,,50887d8,hme_compact.rst
-hme_compact_c_route,detailed route (hme_compact run C),49.2,0.0,5.9,0,3,,,50887d8,hme_compact.rst
-hme_compact_d_groute,global route (hme_compact run D: M7 5.4 um),25.1,0.0,6.0,1,,,,50887d8,hme_compact.rst
-hme_compact_d_route,detailed route (hme_compact run D; stopped),,,,1,6,,,50887d8,hme_compact.rst
-hme_compact_placement_50887d8,global placement (hme_compact run E),68.7,0.0,-10.4,0.0985,,10830,52769,50887d8,hme_compact.rst
-hme_compact_groute_50887d8,global route (hme_compact run E),41.3,0.0,5.2,0,,,,50887d8,hme_compact.rst
-hme_compact_route_50887d8,detailed route (hme_compact run E),49.8,0.0,5.8,0,0,11189,56480,50887d8,hme_compact.rst
-signoff_hme_compact_50887d8,sign-off (hme_compact; recorded),55.1,0.0,5.5,0,0,11189,56480,50887d8,hme_compact.rst
-recovery_hme_compact_50887d8,recovery ECO sign-off (hme_compact; recorded),25.9,0.0,6.4,0,0,11189,56480,50887d8,hme_compact.rst
-release_190d2dd,sign-off (release 1.2; --release),34.5,0.0,6.9,0,0,11148,55742,190d2dd,release_1_2.rst
-recovery_release_190d2dd,recovery ECO sign-off (release 1.2; --release),25.7,0.0,6.9,0,0,11148,55742,190d2dd,release_1_2.rst
-release_hme_fast_190d2dd,sign-off (hme_fast; release 1.2; --release),58.8,0.0,5.3,0,0,11324,58293,190d2dd,release_1_2.rst
-recovery_release_hme_fast_190d2dd,recovery ECO sign-off (hme_fast; release 1.2; --release),25.8,0.0,5.3,0,0,11324,58293,190d2dd,release_1_2.rst
-release_hme_compact_190d2dd,sign-off (hme_compact; release 1.2; --release),55.1,0.0,5.5,0,0,11189,56480,190d2dd,release_1_2.rst
-recovery_release_hme_compact_190d2dd,recovery ECO sign-off (hme_compact; release 1.2; --release),25.9,0.0,6.4,0,0,11189,56480,190d2dd,release_1_2.rst
+run,stage,setup_wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,commit,record,power_mw
+first_placement,global placement,56.5,0.0,-7.9,0.099,,10917,52828,9cbd618,first_placement.rst,
+placement_2b39582,global placement,47.1,0.0,-6.6,0.099,,10873,52173,2b39582,,
+first_signoff_077f0a7,sign-off,25.3,0.0,4.1,,128,11131,55607,077f0a7,first_signoff.rst,
+first_signoff_b001d34,sign-off,25.3,0.0,4.1,0,0,11131,55607,b001d34,first_signoff.rst,
+first_signoff_d3eb987,sign-off,25.3,0.0,4.1,0,0,11131,55607,d3eb987,first_signoff.rst,
+signoff_6be5b7a,sign-off,25.3,0.0,4.1,0,0,11131,55607,6be5b7a,routed_wires.rst,
+signoff_6db60db,sign-off,31.9,0.0,4.1,0,0,11142,55689,6db60db,routed_wires.rst,
+recovery_6db60db,recovery ECO sign-off,26.4,0.0,4.1,0,0,11142,55689,6db60db,recovery.rst,
+trial_b8af01a,sign-off (trial build; --release; not recorded),34.5,0.0,6.9,0,0,11148,55742,b8af01a,closure.rst,
+recovery_trial_b8af01a,recovery ECO sign-off (trial; --release; not recorded),25.7,0.0,6.9,0,0,11148,55742,b8af01a,closure.rst,
+signoff_74f2b5d,sign-off (recorded),34.5,0.0,6.9,0,0,11148,55742,74f2b5d,closure.rst,
+recovery_74f2b5d,recovery ECO sign-off (recorded),25.7,0.0,6.9,0,0,11148,55742,74f2b5d,closure.rst,
+release_dcbcb75,sign-off (release 1.0; --release),34.5,0.0,6.9,0,0,11148,55742,dcbcb75,release.rst,
+recovery_release_dcbcb75,recovery ECO sign-off (release 1.0; --release),25.7,0.0,6.9,0,0,11148,55742,dcbcb75,release.rst,
+hme_released_at_833_4d9218d,release 1.0 routed database timed at 833 ps (own extraction; no repair),-28.1,-553.7,,,,11148,55742,4d9218d,hme_fast.rst,
+hme_fast_placement_4d9218d,global placement (hme_fast at 833 ps),77.5,0.0,-10.2,,,10992,53628,4d9218d,hme_fast.rst,
+hme_fast_groute_4d9218d,global route (hme_fast),52.6,0.0,6.5,0,,11324,58293,4d9218d,hme_fast.rst,
+signoff_hme_fast_4d9218d,sign-off (hme_fast; recorded),58.8,0.0,5.3,0,0,11324,58293,4d9218d,hme_fast.rst,
+recovery_hme_fast_4d9218d,recovery ECO sign-off (hme_fast; recorded),25.8,0.0,5.3,0,0,11324,58293,4d9218d,hme_fast.rst,
+release_125dc28,sign-off (release 1.1; --release),34.5,0.0,6.9,0,0,11148,55742,125dc28,release_1_1.rst,
+recovery_release_125dc28,recovery ECO sign-off (release 1.1; --release),25.7,0.0,6.9,0,0,11148,55742,125dc28,release_1_1.rst,
+release_hme_fast_125dc28,sign-off (hme_fast; release 1.1; --release),58.8,0.0,5.3,0,0,11324,58293,125dc28,release_1_1.rst,
+recovery_release_hme_fast_125dc28,recovery ECO sign-off (hme_fast; release 1.1; --release),25.8,0.0,5.3,0,0,11324,58293,125dc28,release_1_1.rst,
+hme_compact_a_placement,global placement (hme_compact run A: faster grade's grid),57.6,0.0,-10.4,0.0996,,10823,52684,50887d8,hme_compact.rst,
+hme_compact_a_groute,global route (hme_compact run A),46.1,0.0,7.3,0,,,,50887d8,hme_compact.rst,
+hme_compact_b_placement,global placement (hme_compact run B: fences on seven units; stopped),-15.2,-19.6,-10.2,0.0975,,10845,52948,50887d8,hme_compact.rst,
+hme_compact_f_placement,global placement (hme_compact run F: fences tiling the core; no buffering),-348.0,-237848.9,-10.4,0.0975,,10650,50449,50887d8,hme_compact.rst,
+hme_compact_f_groute,global route (hme_compact run F; stopped),21.7,0.0,7.0,5,,,,50887d8,hme_compact.rst,
+hme_compact_c_groute,global route (hme_compact run C: M7 5.4 um and M5 2.7 um),41.1,0.0,5.2,0,,,,50887d8,hme_compact.rst,
+hme_compact_c_route,detailed route (hme_compact run C),49.2,0.0,5.9,0,3,,,50887d8,hme_compact.rst,
+hme_compact_d_groute,global route (hme_compact run D: M7 5.4 um),25.1,0.0,6.0,1,,,,50887d8,hme_compact.rst,
+hme_compact_d_route,detailed route (hme_compact run D; stopped),,,,1,6,,,50887d8,hme_compact.rst,
+hme_compact_placement_50887d8,global placement (hme_compact run E),68.7,0.0,-10.4,0.0985,,10830,52769,50887d8,hme_compact.rst,
+hme_compact_groute_50887d8,global route (hme_compact run E),41.3,0.0,5.2,0,,,,50887d8,hme_compact.rst,
+hme_compact_route_50887d8,detailed route (hme_compact run E),49.8,0.0,5.8,0,0,11189,56480,50887d8,hme_compact.rst,
+signoff_hme_compact_50887d8,sign-off (hme_compact; recorded),55.1,0.0,5.5,0,0,11189,56480,50887d8,hme_compact.rst,
+recovery_hme_compact_50887d8,recovery ECO sign-off (hme_compact; recorded),25.9,0.0,6.4,0,0,11189,56480,50887d8,hme_compact.rst,
+release_190d2dd,sign-off (release 1.2; --release),34.5,0.0,6.9,0,0,11148,55742,190d2dd,release_1_2.rst,
+recovery_release_190d2dd,recovery ECO sign-off (release 1.2; --release),25.7,0.0,6.9,0,0,11148,55742,190d2dd,release_1_2.rst,
+release_hme_fast_190d2dd,sign-off (hme_fast; release 1.2; --release),58.8,0.0,5.3,0,0,11324,58293,190d2dd,release_1_2.rst,
+recovery_release_hme_fast_190d2dd,recovery ECO sign-off (hme_fast; release 1.2; --release),25.8,0.0,5.3,0,0,11324,58293,190d2dd,release_1_2.rst,
+release_hme_compact_190d2dd,sign-off (hme_compact; release 1.2; --release),55.1,0.0,5.5,0,0,11189,56480,190d2dd,release_1_2.rst,
+recovery_release_hme_compact_190d2dd,recovery ECO sign-off (hme_compact; release 1.2; --release),25.9,0.0,6.4,0,0,11189,56480,190d2dd,release_1_2.rst,
+hme_lp_placement_07a4520,global placement (hme_lp runs A and B),48.4,0.0,-10.6,0.099,,10460,47069,07a4520,hme_lp.rst,
+hme_lp_a_groute,global route (hme_lp run A: hme's tree),32.7,0.0,7.1,0,,,,07a4520,hme_lp.rst,
+hme_lp_a_route,detailed route and ECO (hme_lp run A; power by sign-off's power check),34.9,0.0,5.5,0,,,,07a4520,hme_lp.rst,73.18
+hme_lp_b_groute,global route (hme_lp run B: tree of BUFx4 and BUFx8),32.0,0.0,6.4,0,,,,7e9fb37,hme_lp.rst,
+hme_lp_b_route,detailed route and ECO (hme_lp run B; power by sign-off's power check),35.8,0.0,6.7,0,0,,,7e9fb37,hme_lp.rst,72.53
+signoff_hme_lp_7e9fb37,sign-off (hme_lp; recorded),43.3,0.0,6.5,0,0,10711,50860,7e9fb37,hme_lp.rst,72.53
+recovery_hme_lp_7e9fb37,recovery ECO sign-off (hme_lp; recorded),25.3,0.0,6.7,0,0,10711,50860,7e9fb37,hme_lp.rst,72.36

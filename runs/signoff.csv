@@ -69,6 +69,34 @@ hme_fast_recovery,setup_slack_ns,0.025814
 hme_fast_recovery,synth_cells,50421
 hme_fast_recovery,timed_endpoints,75934
 hme_fast_recovery,wire_length_um,280812
+hme_lp,bench_ctu_cycles,1152
+hme_lp,cell_area_um2,8821.85
+hme_lp,core_area_um2,19744.2
+hme_lp,die_area_um2,20393.9
+hme_lp,excepted_endpoints,31302
+hme_lp,exceptions,13
+hme_lp,hold_slack_ns,0.006526
+hme_lp,max_delays_ns,7.889
+hme_lp,period_ns,0.889
+hme_lp,power_mw,72.5278
+hme_lp,setup_slack_ns,0.043343
+hme_lp,synth_cells,44335
+hme_lp,timed_endpoints,76903
+hme_lp,wire_length_um,257251
+hme_lp_recovery,bench_ctu_cycles,1152
+hme_lp_recovery,cell_area_um2,8821.85
+hme_lp_recovery,core_area_um2,19744.2
+hme_lp_recovery,die_area_um2,20393.9
+hme_lp_recovery,excepted_endpoints,31302
+hme_lp_recovery,exceptions,13
+hme_lp_recovery,hold_slack_ns,0.006659
+hme_lp_recovery,max_delays_ns,7.889
+hme_lp_recovery,period_ns,0.889
+hme_lp_recovery,power_mw,72.3559
+hme_lp_recovery,setup_slack_ns,0.025319
+hme_lp_recovery,synth_cells,44335
+hme_lp_recovery,timed_endpoints,76903
+hme_lp_recovery,wire_length_um,257251
 hme_recovery,bench_ctu_cycles,1152
 hme_recovery,cell_area_um2,9258.21
 hme_recovery,core_area_um2,19744.2
