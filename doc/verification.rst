@@ -99,6 +99,11 @@ The compact derivative
 
 ``hme_compact`` has the same RTL, the same clock and the same testbench as hme, and its own design file names the same files. The sign-off run of its recording passed all twelve runs at 889 ps, and the gate-level runs on its synthesized and final netlists, with the same coverage and mutants as hme: 99.7% of lines, 99.0% of branches, 26 of 30 and 20 of 20. The workload run took 1,152 cycles per CTU. CI does not run the bench for it again, since the bench, the RTL and the clock are hme's, but its sign-off configuration does.
 
+The low-power grade
+-------------------
+
+``hme_lp`` has the same RTL, clock and testbench as hme. Its netlists differ, since 4,473 registers sit behind clock gates that synthesis inserted in place of their hold multiplexers. The sign-off run of its recording passed all twelve runs at 889 ps, and the gate-level runs on its synthesized and final netlists from three random starts and from all ones, with the same coverage and mutants as hme: 99.7% of lines, 99.0% of branches, 26 of 30 and 20 of 20. The workload run took 1,152 cycles per CTU, and its activity gives the grade's power. The scan shift simulation passed on all nine chains of both its layouts, with every gate's test enable on ``scan_en``, and the equivalence of its placed netlist, with the inserted gates read as enables, runs in CI.
+
 Other project checks
 --------------------
 
