@@ -95,7 +95,7 @@ The plan was reviewed against the requirements before any design work, again lat
    * - R17
      - The outline script sizes the faster grade's die from its own netlist. A netlist 1% larger than hme's needs a core 99.36 um high, and the die becomes 203.04 x 101.52 um (20,613 um2), over the 20,395 um2 goal, with the south pins moved about 1 um at the east end.
      - serious
-     - ``hme_fast`` takes hme's outline as a fixed input (``flow/hme_fast/floorplan_plan.tcl``), and its pins are placed from it as for hme. Its utilization is reported, not held to 54%.
+     - ``hme_fast`` takes hme's outline as a fixed input (``flow/hme_outline.tcl``, which hme_lp takes too), and its pins are placed from it as for hme. Its utilization is reported, not held to 54%.
      - ``make fast-check-floorplan``, which holds outline, pin places and pin layers equal to hme's placed DEF and failed once on a copy with one pin moved by 48 nm and once on one with a taller die; sign-off's goals check on ``die_area_um2``.
    * - R18
      - The plan lists ten critical paths at 833 ps from the release's ranking, takes the initial hash for the row-hash loop, and misses two column-state paths, so endpoints up to +56 ps at 889 ps go uncounted.

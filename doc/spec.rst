@@ -282,7 +282,7 @@ Speed grade hme_fast
 
 ``hme_fast`` is the same block with ``clk`` at 1.2 GHz (833 ps) at the same SS corner. The RTL, the macros, the outline, the pins, the M8 and M9 power pins, the modes, the uncertainties and scan shift at 200 MHz are those of hme, so the faster grade drops into the same place in the chip. The port budgets keep their absolute figures (356, 444 and 900 ps outside the block), so the block's own share of each ``clk`` port path loses the 56 ps that the period loses. After the 27 ps of uncertainty, 450 ps are left inside for the hash-table manager's interfaces and 362 ps for ``mat_ready`` and the match stream. At four lanes a CTU still takes 1,152 cycles, which is 1,042,000 CTUs per second.
 
-The faster grade has its own design file (``hme_fast.json``), functional SDC (``constraints/hme_fast/func.sdc``), settings (``flow/hme_fast/settings.tcl``, read after the shared ones) and outline (``flow/hme_fast/floorplan_plan.tcl``). It builds into ``build/hme_fast/`` with ``make fast-TARGET`` and shares the shift-mode SDC. Its outline is the released one, not sized again from its own netlist, and the pins are placed from it by the same script, so they land exactly where hme's do (review finding R17). Release 1.0 must still rebuild bit for bit, so the shared scripts change only where hme's build comes out identical, and ``make signoff`` checks that the final DEFs of hme and its recovery keep the SHA-256 of the release (``runs/release_1.0.sha256``, review finding R20).
+The faster grade has its own design file (``hme_fast.json``), functional SDC (``constraints/hme_fast/func.sdc``), settings (``flow/hme_fast/settings.tcl``, read after the shared ones) and outline (``flow/hme_outline.tcl``, hme's released outline, which hme_lp takes too). It builds into ``build/hme_fast/`` with ``make fast-TARGET`` and shares the shift-mode SDC. Its outline is the released one, not sized again from its own netlist, and the pins are placed from it by the same script, so they land exactly where hme's do (review finding R17). Release 1.0 must still rebuild bit for bit, so the shared scripts change only where hme's build comes out identical, and ``make signoff`` checks that the final DEFs of hme and its recovery keep the SHA-256 of the release (``runs/release_1.0.sha256``, review finding R20).
 
 Timing
 ^^^^^^
@@ -418,4 +418,4 @@ The row-hash and column-hash datapath registers have no enable and stay as they 
 
 Behind the gates the tree drives fewer loads, and every tree buffer toggles in every cycle, so the grade builds its tree from BUFx4 and BUFx8 only, without hme's BUFx12f leaves. That is 16 ps more insertion at SS for 0.65 mW less at TT, with every clock pin within the slew limit and the port registers within 44.45 ps of the mean arrival. With less power on hme's grid the static drop falls, and the grade is held to hme's 2.51% (``make lp-ir-check``), since the chip's share at lower power is no larger than at hme's.
 
-It has its own design file (``hme_lp.json``), settings (``flow/hme_lp/settings.tcl`` and ``flow/hme_lp/clock_gating.tcl``), outline file with hme's figures, and sign-off configurations, and it builds into ``build/hme_lp/`` with ``make lp-TARGET``.
+It has its own design file (``hme_lp.json``), settings (``flow/hme_lp/settings.tcl`` and ``flow/hme_lp/clock_gating.tcl``) and sign-off configurations, takes hme's outline from ``flow/hme_outline.tcl`` as the faster grade does, and it builds into ``build/hme_lp/`` with ``make lp-TARGET``.

@@ -4,7 +4,7 @@
 DESIGN_FILE := hme_fast.json
 FUNC_SDC := constraints/hme_fast/func.sdc
 GRADE_SETTINGS := flow/hme_fast/settings.tcl
-FIXED_PLAN := flow/hme_fast/floorplan_plan.tcl
+FIXED_PLAN := flow/hme_outline.tcl
 HANDOFF := build/handoff_hme_fast
 
 # Scaled to the faster grade's power, the chip's share of the 3% per rail

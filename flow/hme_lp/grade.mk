@@ -5,7 +5,7 @@
 DESIGN_FILE := hme_lp.json
 GRADE_SETTINGS := flow/hme_lp/settings.tcl
 CLOCK_GATING := flow/hme_lp/clock_gating.tcl
-FIXED_PLAN := flow/hme_lp/floorplan_plan.tcl
+FIXED_PLAN := flow/hme_outline.tcl
 HANDOFF := build/handoff_hme_lp
 
 # hme's own figure: at lower power under hme's grid, the chip's share of
