@@ -223,6 +223,14 @@ Sign-off
 
 The port registers stay far inside 44.45 ps, and the recovery moved no clock pin by more than 0.51 ps, so R31's failing case did not arise with the stronger gates. The static drop hardly falls, since its worst lies at the column-state macros, whose power is fixed, and it stays just inside hme's 2.51% (``make lp-ir-check``). The leakage at SS is higher than hme's because the tree's BUFx8 and the resized gates are LVT and SLVT, which the recovery leaves alone, like every clock cell.
 
+``make lp-critical-paths`` on the sign-off run lists the same kind of paths as hme's. The ten worst setup endpoints at SS are all in the column hash and the row-hash lanes, 16 to 23 cells deep, from +43.3 ps, and the ten worst hold endpoints at FF are scan paths between neighbouring flops, from +6.5 ps::
+
+    g_row[0].u_row.row_hash[3]$_DFF_P_    u_col.first_part[31]$_DFF_P_/D          column hash    18   4   43.3
+    g_row[0].u_row.quad[6]$_DFF_P_        g_row[0].u_row.half[31]$_DFF_P_/D       row hash       20   0   46.6
+    u_lookup.handle[61]$_DFFE_PP_         u_lookup.handle[23]$_DFFE_PP_/SI        lookup          0   0    6.5 (hold)
+
+No enable of an inserted gate is among them. The worst one has +172.9 ps at SS, since synthesis gated only enables with room and kept the port-loaded registers on their multiplexers.
+
 What limits its power
 ---------------------
 
