@@ -236,6 +236,11 @@ What limits its power
 
 Of the 72.53 mW, 38.3 mW are the register files (21 mW of them the specification's fixed share), and 17.4 mW are the 8,963 registers behind the RTL's gates in the window staging, the column hash and the row-hash lanes, which are open in most cycles of the workload. The tree's buffers draw 5.8 mW, the other logic 7.6 mW. What gating could still take is small: the 384 ``kept`` bits of lookup, whose three-bit enables would each need a gate of their own, and the 471 skid-buffer registers that load from a port in the same cycle, about 0.6 mW together at most. A further step would have to come from the RTL's own gates opening less often, or from the register files.
 
+Releases kept
+-------------
+
+The grade changed shared scripts: the synthesis script (clock gating where a grade names it), the scan swap (every gate's test enable on ``scan_en``), the tree script (its buffer list as a setting), the clock report (the slew below every gate, at all three corners) and hme_fast's outline file, now shared. hme, hme_fast and hme_compact rebuilt on this machine with the final DEFs of releases 1.0, 1.1 and 1.2, and their recoveries too (``make release-def``). That check now reads ``runs/release_1.2.sha256`` as well, and it failed once on a copy of hme_compact's final DEF with one filler moved by 1 nm (``build/hme_compact/final.def: FAILED``, exit 1).
+
 Not run or open
 ---------------
 
