@@ -1,6 +1,100 @@
 Laugharne-HME release notes
 ===========================
 
+Release 1.3
+-----------
+
+Release 1.3 is commit d0694c6. It adds ``hme_lp``, hme with clock gates that synthesis inserted at the enables of its held registers, in hme's outline with hme's pins, grid, SDCs and RTL, and its leakage recovery. hme, hme_fast, hme_compact and their recoveries are those of release 1.2, rebuilt bit for bit. All eight levels passed the whole sign-off with the release bars in one ``make signoff RELEASE=--release`` run from a clean checkout of that commit, followed by ``make handoff`` for all four variants. The run record of release 1.3 gives the reports, the figures and the views' checksums, and the grade's run record its closure.
+
+Deliverables
+^^^^^^^^^^^^
+
+The deliverables of releases 1.0 to 1.2 stand unchanged, and the low-power grade adds its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deliverable
+     - Where
+   * - GDS, abstract LEF, routed netlist and DEF, SPEF, and a Liberty timing view for each of SS, TT and FF, all of the recovered ``hme_lp``
+     - ``make handoff``, into ``build/handoff_hme_lp/`` as ``hme_lp.*``
+   * - Its constraints for each mode and corner, with the port budgets written out as numbers
+     - ``constraints/handoff/hme_lp_*.sdc``, written again by ``make handoff``
+   * - Its clock-gating settings, tree setting and design file (hme's SDCs and outline)
+     - ``flow/hme_lp/``, ``flow/hme_outline.tcl``, ``hme_lp.json``
+   * - Its sign-off configurations, the recovery's with the [frozen] table
+     - ``signoff/hme_lp.toml``, ``signoff/hme_lp_recovery.toml``
+   * - The power breakdown of any level by group and by unit, and the record of the inserted gates
+     - ``make power-breakdown``, ``flow/gating_record.py``
+   * - The SHA-256 of the final DEFs of releases 1.0 to 1.3, which ``make signoff`` checks from the commit after the release on
+     - ``runs/release_1.0.sha256`` to ``runs/release_1.3.sha256``
+
+Figures
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - hme_lp
+     - After recovery
+     - hme (release 1.0)
+   * - Power at TT with the workload
+     - 72.53 mW, against at most 73.5 mW
+     - 72.36 mW
+     - 79.44 mW (79.29 mW after recovery)
+   * - Registers, clock tree and gates, other logic, register files (TT)
+     - 20.15, 6.49, 7.58 and 38.31 mW
+     - 20.08, 6.49, 7.48 and 38.31 mW
+     - 25.04, 8.49, 7.59 and 38.31 mW
+   * - Setup, SS func and shift
+     - +43.3 ps, +2,053 ps at 889 ps
+     - +25.3 ps, +1,974 ps
+     - +34.5 ps, +1,908 ps
+   * - Hold, FF (worst, and at the register-file inputs)
+     - +6.5 ps, +24.3 ps
+     - +6.7 ps, +24.3 ps
+     - +6.9 ps, +29.7 ps
+   * - clk insertion and skew, port registers against the mean (SS, final clock report); port skew (sign-off)
+     - 254.2 ps, 25.0 ps, -4.8 to +11.1 ps; 13.4 ps
+     - 254.2 ps, 25.0 ps, -4.7 to +11.2 ps; 13.5 ps
+     - 236.2 ps, 11.2 ps, -3.4 to +4.7 ps; 5.6 ps
+   * - Clock-pin slew at TT (sign-off)
+     - 31.2 ps
+     - 31.1 ps
+     - 34.8 ps
+   * - Synthesized and placed cells
+     - 44,335 and 50,860
+     - the same
+     - 49,798 and 55,742
+   * - Static IR drop (worst rail)
+     - 2.50% against hme's 2.51%
+     - 2.50%
+     - 2.51% against 3%
+   * - SLVT, LVT, RVT
+     - 3.6%, 7.6%, 88.8%
+     - 1.4%, 5.4%, 93.1%
+     - 3.1%, 7.3%, 89.7% (1.2%, 4.5%, 94.3% after recovery)
+   * - Standard-cell leakage at SS
+     - 280 uW
+     - 199 uW
+     - 241 uW (165 uW after recovery)
+   * - Throughput
+     - 1,152 cycles per CTU, 977,000 CTUs/s
+     - the same
+     - the same
+
+Known limits
+^^^^^^^^^^^^
+
+Release 1.0's known limits hold for all four variants, and so do the derivative's of release 1.2. For the low-power grade in addition:
+
+- 13 of the 323 inserted gates drive one or two tree buffers, where their registers lie up to 40 um apart, against the plan's rule that a gate drives its registers directly. Every clock pin behind them is within the slew limit.
+- 107 of the gates are SLVT after repair, and the recovery does not touch clock cells, so the grade leaks more at SS than hme.
+- The load rates of the power breakdown rest on the enables' high time over the whole workload run, and the enables of 269 of hme's 4,666 held registers were not found.
+- Its power is now set by the register files and by the registers behind the RTL's own gates, which are open in most cycles. Gating what is left (the skid buffers' port-loaded registers and three-bit enables) would take about 0.6 mW at most.
+- Its static drop stays at hme's 2.50%, since the worst lies at the column-state macros, whose power is fixed.
+
 Release 1.2
 -----------
 

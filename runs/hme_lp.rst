@@ -221,6 +221,8 @@ Sign-off
      - 241 and 165 uW
      - 280 and 199 uW
 
+The release run of release 1.3, on a clean checkout of commit d0694c6, gave both levels the same figures and final DEFs under the release bars (the run record of release 1.3).
+
 The port registers stay far inside 44.45 ps, and the recovery moved no clock pin by more than 0.51 ps, so R31's failing case did not arise with the stronger gates. The static drop hardly falls, since its worst lies at the column-state macros, whose power is fixed, and it stays just inside hme's 2.51% (``make lp-ir-check``). The leakage at SS is higher than hme's because the tree's BUFx8 and the resized gates are LVT and SLVT, which the recovery leaves alone, like every clock cell.
 
 ``make lp-critical-paths`` on the sign-off run lists the same kind of paths as hme's. The ten worst setup endpoints at SS are all in the column hash and the row-hash lanes, 16 to 23 cells deep, from +43.3 ps, and the ten worst hold endpoints at FF are scan paths between neighbouring flops, from +6.5 ps::

@@ -49,3 +49,11 @@ hme_lp_b_groute,global route (hme_lp run B: tree of BUFx4 and BUFx8),32.0,0.0,6.
 hme_lp_b_route,detailed route and ECO (hme_lp run B; power by sign-off's power check),35.8,0.0,6.7,0,0,,,7e9fb37,hme_lp.rst,72.53
 signoff_hme_lp_7e9fb37,sign-off (hme_lp; recorded),43.3,0.0,6.5,0,0,10711,50860,7e9fb37,hme_lp.rst,72.53
 recovery_hme_lp_7e9fb37,recovery ECO sign-off (hme_lp; recorded),25.3,0.0,6.7,0,0,10711,50860,7e9fb37,hme_lp.rst,72.36
+release_d0694c6,sign-off (release 1.3; --release),34.5,0.0,6.9,0,0,11148,55742,d0694c6,release_1_3.rst,79.44
+recovery_release_d0694c6,recovery ECO sign-off (release 1.3; --release),25.7,0.0,6.9,0,0,11148,55742,d0694c6,release_1_3.rst,79.29
+release_hme_fast_d0694c6,sign-off (hme_fast; release 1.3; --release),58.8,0.0,5.3,0,0,11324,58293,d0694c6,release_1_3.rst,83.89
+recovery_release_hme_fast_d0694c6,recovery ECO sign-off (hme_fast; release 1.3; --release),25.8,0.0,5.3,0,0,11324,58293,d0694c6,release_1_3.rst,83.61
+release_hme_compact_d0694c6,sign-off (hme_compact; release 1.3; --release),55.1,0.0,5.5,0,0,11189,56480,d0694c6,release_1_3.rst,79.32
+recovery_release_hme_compact_d0694c6,recovery ECO sign-off (hme_compact; release 1.3; --release),25.9,0.0,6.4,0,0,11189,56480,d0694c6,release_1_3.rst,79.19
+release_hme_lp_d0694c6,sign-off (hme_lp; release 1.3; --release),43.3,0.0,6.5,0,0,10711,50860,d0694c6,release_1_3.rst,72.53
+recovery_release_hme_lp_d0694c6,recovery ECO sign-off (hme_lp; release 1.3; --release),25.3,0.0,6.7,0,0,10711,50860,d0694c6,release_1_3.rst,72.36
