@@ -1,7 +1,7 @@
 hme_lp, hme with its held registers' clocks gated
 =================================================
 
-``hme_lp`` is hme with clock gates that synthesis inserts at the enables of its held registers: the same RTL, clock, modes, SDCs, port budgets, macros, outline, pins and grid, and a power goal of at most 73.5 mW at TT with the workload. This record covers hme's power breakdown, the synthesis with inserted gates, the two layout runs that decided something, and the recorded sign-off of the grade and its leakage recovery. Run A was made on the tree of commit 07a4520, and run B, the power reports and the recorded sign-off on that of commit 7e9fb37, all on one machine, with the settings that each paragraph names. The main lines of both sign-off reports are in ``hme_lp_signoff_report.txt``.
+``hme_lp`` is hme with clock gates that synthesis inserts at the enables of its held registers: the same RTL, clock, modes, SDCs, port budgets, macros, outline, pins and grid, and a power goal of at most 73.5 mW at TT with the workload. This record covers hme's power breakdown, the synthesis with inserted gates, the two layout runs that decided something, and the recorded sign-off of the grade and its leakage recovery. Run A was made on the tree of commit ec75643, and run B, the power reports and the recorded sign-off on that of commit 7e9fb37, all on one machine, with the settings that each paragraph names. The main lines of both sign-off reports are in ``hme_lp_signoff_report.txt``.
 
 Where hme's power goes
 ----------------------

@@ -42,9 +42,9 @@ release_hme_fast_190d2dd,sign-off (hme_fast; release 1.2; --release),58.8,0.0,5.
 recovery_release_hme_fast_190d2dd,recovery ECO sign-off (hme_fast; release 1.2; --release),25.8,0.0,5.3,0,0,11324,58293,190d2dd,release_1_2.rst,
 release_hme_compact_190d2dd,sign-off (hme_compact; release 1.2; --release),55.1,0.0,5.5,0,0,11189,56480,190d2dd,release_1_2.rst,
 recovery_release_hme_compact_190d2dd,recovery ECO sign-off (hme_compact; release 1.2; --release),25.9,0.0,6.4,0,0,11189,56480,190d2dd,release_1_2.rst,
-hme_lp_placement_07a4520,global placement (hme_lp runs A and B),48.4,0.0,-10.6,0.099,,10460,47069,07a4520,hme_lp.rst,
-hme_lp_a_groute,global route (hme_lp run A: hme's tree),32.7,0.0,7.1,0,,,,07a4520,hme_lp.rst,
-hme_lp_a_route,detailed route and ECO (hme_lp run A; power by sign-off's power check),34.9,0.0,5.5,0,,,,07a4520,hme_lp.rst,73.18
+hme_lp_placement_ec75643,global placement (hme_lp runs A and B),48.4,0.0,-10.6,0.099,,10460,47069,ec75643,hme_lp.rst,
+hme_lp_a_groute,global route (hme_lp run A: hme's tree),32.7,0.0,7.1,0,,,,ec75643,hme_lp.rst,
+hme_lp_a_route,detailed route and ECO (hme_lp run A; power by sign-off's power check),34.9,0.0,5.5,0,,,,ec75643,hme_lp.rst,73.18
 hme_lp_b_groute,global route (hme_lp run B: tree of BUFx4 and BUFx8),32.0,0.0,6.4,0,,,,7e9fb37,hme_lp.rst,
 hme_lp_b_route,detailed route and ECO (hme_lp run B; power by sign-off's power check),35.8,0.0,6.7,0,0,,,7e9fb37,hme_lp.rst,72.53
 signoff_hme_lp_7e9fb37,sign-off (hme_lp; recorded),43.3,0.0,6.5,0,0,10711,50860,7e9fb37,hme_lp.rst,72.53
