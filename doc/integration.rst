@@ -412,7 +412,7 @@ There are 323 inserted gates with 3 to 16 registers each, 4,473 registers in all
      - 241 and 165 uW
      - 280 and 199 uW
 
-The tree of ``clk`` is built from BUFx4 and BUFx8 only, to save power, so its insertion is about 18 ps longer than hme's at SS and 7 ps at FF, and the hand-off SDCs and timing views carry it. The chip's tree must lead the block's pin by that much more than for hme. The skew at the registers is larger, since the gated registers sit one gate delay behind the tree's leaves, but the registers on port paths stay within 11.2 ps of the mean.
+Below its trunk and the roots of its subtrees, the tree of ``clk`` is built from BUFx4 and BUFx8 instead of hme's BUFx12f, to save power, so its insertion is about 18 ps longer than hme's at SS and 7 ps at FF, and the hand-off SDCs and timing views carry it. The chip's tree must lead the block's pin by that much more than for hme. The skew at the registers is larger, since the gated registers sit one gate delay behind the tree's leaves, but the registers on port paths stay within 11.2 ps of the mean.
 
 Each engine draws about 6.9 mW less than hme at TT, or 27.6 mW for four. The register files and the registers behind the RTL's own gates, which are open in most cycles, are now three quarters of it. The static drop hardly falls, because its worst lies at the column-state macros, whose power is fixed, so the chip's share of the 3% per rail stays as for hme. The leakage at SS is higher than hme's because the tree's buffers and most of the gates are LVT or SLVT, which the recovery leaves alone, as it does every clock cell. It still lies far inside the chip's Vt budget.
 

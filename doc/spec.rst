@@ -416,6 +416,6 @@ Not every enable gets a gate:
 
 The row-hash and column-hash datapath registers have no enable and stay as they are, as do the RTL's own gates. Synthesis gets a clock-gating setup margin of 100 ps for the tree below a gate, which ideal clocks leave out, and enable timing is judged with propagated clocks after the tree. Registers keep their RTL names, so the sign-off RTL check pairs them. The project's equivalence of the placed netlist reads the inserted gates as enables, as sign-off's does (review finding R37).
 
-Behind the gates the tree drives fewer loads, and every tree buffer toggles in every cycle, so the grade builds its tree from BUFx4 and BUFx8 only, without hme's BUFx12f leaves. That is 16 ps more insertion at SS for 0.65 mW less at TT, with every clock pin within the slew limit and the port registers within 44.45 ps of the mean arrival. With less power on hme's grid the static drop falls, and the grade is held to hme's 2.51% (``make lp-ir-check``), since the chip's share at lower power is no larger than at hme's.
+Behind the gates the tree drives fewer loads, and every tree buffer toggles in every cycle, so the grade gives the tree builder BUFx4 and BUFx8 only, without hme's BUFx12f leaves. The trunk and the root of each subtree stay BUFx12f. That is 16 ps more insertion at SS for 0.65 mW less at TT, with every clock pin within the slew limit and the port registers within 44.45 ps of the mean arrival. With less power on hme's grid the static drop falls, and the grade is held to hme's 2.51% (``make lp-ir-check``), since the chip's share at lower power is no larger than at hme's.
 
 It has its own design file (``hme_lp.json``), settings (``flow/hme_lp/settings.tcl`` and ``flow/hme_lp/clock_gating.tcl``) and sign-off configurations, takes hme's outline from ``flow/hme_outline.tcl`` as the faster grade does, and it builds into ``build/hme_lp/`` with ``make lp-TARGET``.

@@ -153,7 +153,7 @@ Slacks are setup at SS in func and hold at FF, by the flow's own reports, and po
      - +34.9 / +5.5 ps
      - 73.18 mW
    * - B
-     - As A, with a tree of BUFx4 and BUFx8 only
+     - As A, with the tree builder given BUFx4 and BUFx8 only (the trunk and subtree roots stay BUFx12f)
      - the same
      - +32.0 / +6.4 ps, no overflow
      - +35.8 / +6.7 ps
