@@ -7,6 +7,7 @@ BENCH_BIN := $(SIM_BUILD)/verilated/$(BENCH_TOP)
 design_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_FILE)")); print($(1))')
 BENCH_RUNS := $(call design_field,";".join(d["bench"]["plusargs"]).replace(" ", "@"))
 CLK_PERIOD_NS := $(call design_field,d["clocks"][0]["period_ns"])
+BENCH_FILES := $(call design_field," ".join(d["bench"]["files"]))
 
 # Model of the kit's clock gate for the two-state build. The kit's own cell
 # model is built from primitives that the two-state build does not take.
@@ -15,12 +16,12 @@ ICG_MODEL ?= sim/icg_model.sv
 .PHONY: bench bench-run xcheck
 
 # Two-state bench: built as sign-off builds it, one process per run
-$(BENCH_BIN): tb/hme_tb.sv $(RTL_FILES) $(MACRO_MODELS) $(ICG_MODEL)
+$(BENCH_BIN): $(BENCH_FILES) $(RTL_FILES) $(MACRO_MODELS) $(ICG_MODEL)
 	@test -f $(ICG_MODEL) || { echo "bench: FAIL ($(ICG_MODEL) is missing)"; exit 1; }
 	@mkdir -p $(@D)
 	$(SIM_TOOL) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --timescale 1ns/1ps \
 		--top-module $(BENCH_TOP) --Mdir $(@D)/obj -o ../$(BENCH_TOP) \
-		$(ICG_MODEL) $(MACRO_MODELS) $(RTL_FILES) tb/hme_tb.sv > $(SIM_BUILD)/verilate.log 2>&1 \
+		$(ICG_MODEL) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(SIM_BUILD)/verilate.log 2>&1 \
 		|| { tail -20 $(SIM_BUILD)/verilate.log; exit 1; }
 
 bench: $(BENCH_BIN)
