@@ -4,11 +4,12 @@ TOP := hme
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 8
 
-# RTL files come from the design file. The simulation models of the
+# RTL files come from the design file, never from the environment, since a
+# grade made from another grade names its own. The simulation models of the
 # register files are left out, because synthesis takes the macros from
 # Liberty.
 DESIGN_FILE := design.json
-RTL_FILES ?= $(filter-out sim/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))'))
+RTL_FILES = $(filter-out sim/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))'))
 
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
