@@ -51,7 +51,8 @@ xcheck:
 
 # Scan shift through every chain of the stitched netlist: make scan-sim
 # SCAN_NETLIST=build/hme/6_place.v. By default it takes the newest netlist
-# that the layout flow wrote after the stitch.
+# that the layout flow wrote after the stitch. Spare flops stand outside the
+# chains, so the chain list is held to the count of the other scan flops.
 SCAN_BUILD := build/scan$(if $(filter-out hme,$(GRADE)),_$(GRADE))
 SCAN_NETLIST ?= $(firstword $(shell ls -t $(BUILD)/[6-9]_*.v $(BUILD)/final.v 2>/dev/null))
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
@@ -66,10 +67,10 @@ $(SCAN_CELLS): tb/kit_cell_models.py
 scan-sim: $(SCAN_CELLS)
 	@test -f "$(SCAN_NETLIST)" || { echo "scan-sim: FAIL (no stitched netlist in $(BUILD))"; exit 1; }
 	@test -f $(SCAN_CHAINS) || { echo "scan-sim: FAIL ($(SCAN_CHAINS) is missing)"; exit 1; }
-	@echo "scan-sim: $(SCAN_NETLIST) with $(SCAN_CHAINS)"
+	@echo "scan-sim: $(SCAN_NETLIST) with $(SCAN_CHAINS), spare flops outside the chains: $$(grep -cE '^ *SDF[HL]x[0-9]+_ASAP7_75t_\S+ spare_' $(SCAN_NETLIST))"
 	@start=$$(date +%s); \
 	$(call simulate,hme_scan_tb,$(MACRO_MODELS) $(SCAN_NETLIST) tb/hme_scan_tb.sv,$(SCAN_CELLS)) \
-		--threads $(THREADS) +chains=$(SCAN_CHAINS) +scan_flops=$$(grep -cE '^ *SDF[HL]x[0-9]+_ASAP7_75t_' $(SCAN_NETLIST)) \
+		--threads $(THREADS) +chains=$(SCAN_CHAINS) +scan_flops=$$(grep -E '^ *SDF[HL]x[0-9]+_ASAP7_75t_' $(SCAN_NETLIST) | grep -vcE '^ *\S+ spare_') \
 		> $(SCAN_BUILD)/scan_sim.log 2>&1; status=$$?; \
 	grep -E '^(chain|FAIL|SCAN|FATAL|[0-9]+ shift)' $(SCAN_BUILD)/scan_sim.log; \
 	echo "scan-sim: $$(($$(date +%s) - start)) s"; \
