@@ -34,11 +34,19 @@ proc slower_master {master} {
     return $stem[dict get $::slower $flavour]
 }
 
+# dont_touch cells keep the flavour that they were given: spare gates,
+# whose open outputs would rank first, and the cells that the flow fixed.
+set fixed_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} { dict set fixed_cells [$inst getName] 1 }
+}
+
 proc candidates {} {
     set found {}
     foreach inst [get_cells *] {
         set master [get_property $inst ref_name]
         if {[regexp {^(TAPCELL|FILLER|DECAP|ICG)} $master]} continue
+        if {[dict exists $::fixed_cells [get_full_name $inst]]} continue
         set next [slower_master $master]
         if {$next eq ""} continue
         set outputs [get_pins -of_objects $inst -filter "direction == output"]
@@ -133,6 +141,19 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         }
         if {!$back} break
         incr returned $back
+    }
+
+    # A path can also slow through the load of a swapped cell beside it. A
+    # pass that leaves setup under the guard with no swapped cell on the
+    # failing paths is taken back whole.
+    if {[worst max] < $setup_guard} {
+        dict for {name swap} $swapped {
+            lassign $swap inst old next
+            replace_cell $inst $old
+            dict set held $name 1
+        }
+        incr returned [dict size $swapped]
+        set swapped {}
     }
     dict for {name swap} $swapped {
         puts $swap_file "$pass $name [lindex $swap 1] [lindex $swap 2]"

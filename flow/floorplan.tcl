@@ -100,6 +100,25 @@ foreach name $macros {
         [expr {[$box xMax] + $halo}] [expr {min([$box yMax] + $halo, round($core_top * $micron))}]
 }
 
+# Via keep-out behind each macro's pin face, where the variant sets one.
+# The register files' M4 supply stripes start 24 nm behind their pins, and a
+# via to a pin landed inside the macro's edge breaks spacing to them, so the
+# vias stay outside.
+if {[info exists macro_pin_via_keepout]} {
+    set via_layer [[ord::get_db_tech] findLayer V4]
+    set pin_depth [expr {round($macro_pin_depth * $micron)}]
+    set depth [expr {round($macro_pin_via_keepout * $micron)}]
+    foreach name $macros {
+        set inst [$block findInst $name]
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "MY"} {
+            odb::dbObstruction_create $block $via_layer [expr {[$box xMax] - $depth}] [$box yMin] [expr {[$box xMax] - $pin_depth}] [$box yMax]
+        } else {
+            odb::dbObstruction_create $block $via_layer [expr {[$box xMin] + $pin_depth}] [$box yMin] [expr {[$box xMin] + $depth}] [$box yMax]
+        }
+    }
+}
+
 # Taps, with rows cut back around the macros
 tapcell -tapcell_master $tap_master -endcap_master $tap_master \
     -distance $tap_distance \

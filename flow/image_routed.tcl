@@ -16,4 +16,10 @@ foreach layer {M8 M9 V7 V8} {
     lappend hidden -display_option [list "Layers/$layer" false]
 }
 lappend hidden -display_option [list "Nets/Power" false] -display_option [list "Nets/Ground" false]
+
+# Spare cells, where the layout has them, are highlighted.
+set spares [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] spare_*]
+if {[llength $spares]} {
+    select -type Inst -name spare_* -highlight 0
+}
 save_image -resolution 0.25 {*}$hidden $::env(IMAGE_FILE)

@@ -31,6 +31,11 @@ if {[info exists ::env(UNIT_REGIONS)] && $::env(UNIT_REGIONS) ne ""} {
 
 source $::env(FLOW_DIR)/scan_chains.tcl
 
+# Spare cells, where the variant has them, outside the chains
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) ne ""} {
+    source $::env(SPARE_CELLS)
+}
+
 estimate_parasitics -placement
 set report $::env(BUILD_DIR)/6_place_timing.rpt
 foreach corner $corner_names {
