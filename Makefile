@@ -25,10 +25,11 @@ export SHIFT_SDC
 export GRADE_SETTINGS
 export CLOCK_GATING
 export EQUIV_CLOCK_GATES
+export SPARE_CELLS
 export FLOW_DIR := flow
 export BUILD_DIR := $(BUILD)
 
-.PHONY: power-breakdown recovery-power-breakdown unit-regions release-def ir-check recovery-ir-check grid-drop negative-endpoints register-file-inputs views synth scan floorplan pins grid place cts repair groute route eco final gds recovery handoff view-check ci-flow equiv check-floorplan early signoff-ci ci image image-routed clock-report vt-mix signoff signoff-run critical-paths recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix FORCE
+.PHONY: copies power-breakdown recovery-power-breakdown unit-regions release-def ir-check recovery-ir-check grid-drop negative-endpoints register-file-inputs views synth scan floorplan pins grid place cts repair groute route eco final gds recovery handoff view-check ci-flow equiv check-floorplan early signoff-ci ci image image-routed clock-report vt-mix signoff signoff-run critical-paths recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix FORCE
 
 synth: $(BUILD)/synth.v
 scan: $(BUILD)/2_scan.odb
@@ -61,6 +62,22 @@ $(eval $(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) flow/settings.tcl $(GRADE_SET
 $(BUILD)/synth.v: $(STAMPS)/synth
 	@mkdir -p $(LOGS)
 	$(SYNTHESIZE) > $(LOGS)/synth.log 2>&1 || { tail -30 $(LOGS)/synth.log; exit 1; }
+
+# Revision 2 sources: copies of rtl/ and tb/ in the build folder with the
+# patches of eco/ applied, so that the released sources stay as they are
+ifneq ($(REV2_PATCHES),)
+REV2_SOURCES := $(wildcard rtl/*.sv tb/*.sv)
+REV2_COPIES := $(addprefix $(BUILD)/,$(REV2_SOURCES))
+$(eval $(call stamp,copies,$(REV2_SOURCES) $(REV2_PATCHES),))
+$(REV2_COPIES) &: $(STAMPS)/copies
+	rm -rf $(BUILD)/rtl $(BUILD)/tb
+	mkdir -p $(BUILD)/rtl $(BUILD)/tb
+	cp rtl/*.sv $(BUILD)/rtl/
+	cp tb/*.sv $(BUILD)/tb/
+	for patch in $(REV2_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(BUILD) < $$patch || exit 1; done
+	touch $(REV2_COPIES)
+endif
+copies: $(REV2_COPIES)
 
 $(eval $(call stamp,scan,$(BUILD)/synth.v flow/scan.tcl flow/libraries.tcl flow/settings.tcl $(GRADE_SETTINGS),$(LAYOUT)))
 $(BUILD)/2_scan.odb: $(STAMPS)/scan
@@ -97,7 +114,7 @@ $(UNIT_REGIONS): $(STAMPS)/regions
 endif
 export UNIT_REGIONS
 
-$(eval $(call stamp,place,$(BUILD)/5_pdn.odb $(FUNC_SDC) flow/place.tcl flow/scan_chains.tcl flow/libraries.tcl flow/settings.tcl $(GRADE_SETTINGS) $(UNIT_REGIONS),$(LAYOUT)))
+$(eval $(call stamp,place,$(BUILD)/5_pdn.odb $(FUNC_SDC) flow/place.tcl flow/scan_chains.tcl flow/libraries.tcl flow/settings.tcl $(GRADE_SETTINGS) $(UNIT_REGIONS) $(SPARE_CELLS),$(LAYOUT)))
 $(BUILD)/6_place.def: $(STAMPS)/place
 	rm -f $(BUILD)/6_place_timing.rpt
 	SDC_FILE=$(FUNC_SDC) $(LAYOUT) flow/place.tcl > $(LOGS)/6_place.log 2>&1 || { tail -30 $(LOGS)/6_place.log; exit 1; }
@@ -136,9 +153,28 @@ $(BUILD)/11_eco.odb: $(STAMPS)/eco
 	$(call run_layout,eco,11_eco)
 	@grep -E '^(timing |setup misses|before|after)' $(LOGS)/11_eco.log
 
+ifeq ($(METAL_PATCH),)
 $(eval $(call stamp,final,$(BUILD)/11_eco.odb flow/fill.tcl flow/libraries.tcl flow/settings.tcl $(GRADE_SETTINGS),$(LAYOUT)))
 $(BUILD)/final.def: $(STAMPS)/final
 	$(call run_layout,fill,12_final)
+else
+# Metal-only ECO on a recovered base: the netlist patch on its spare cells,
+# the patch's nets routed with every other wire held, and their wiring
+# spliced into the patched DEF. It lists the cells and nets it touched.
+$(eval $(call stamp,metal,$(METAL_BASE)/final.def $(METAL_PATCH) eco/metal_patch.tcl eco/metal_final.tcl flow/eco_route.tcl flow/eco_splice.py flow/settings.tcl $(GRADE_SETTINGS),$(LAYOUT)))
+$(BUILD)/final.def: $(STAMPS)/metal
+	@mkdir -p $(LOGS)
+	METAL_BASE=$(METAL_BASE)/final.odb METAL_PATCH=$(METAL_PATCH) METAL_DIR=$(BUILD) \
+		$(LAYOUT) eco/metal_patch.tcl > $(LOGS)/metal_patch.log 2>&1 || { tail -30 $(LOGS)/metal_patch.log; exit 1; }
+	@grep -E '^(patch|FAIL)' $(LOGS)/metal_patch.log
+	ECO_DEF=$(BUILD)/patched.def ECO_NETS=$(BUILD)/route_nets.txt ECO_ROUTED=$(BUILD)/routed.def \
+		$(LAYOUT) flow/eco_route.tcl > $(LOGS)/eco_route.log 2>&1 || { tail -30 $(LOGS)/eco_route.log; exit 1; }
+	python3 flow/eco_splice.py $(BUILD)/patched.def $(BUILD)/routed.def $(BUILD)/route_nets.txt $(BUILD)/spliced.def
+	METAL_DEF=$(BUILD)/spliced.def METAL_DIR=$(BUILD) METAL_LEFS="$(KIT_LEFS)" \
+		$(LAYOUT) eco/metal_final.tcl > $(LOGS)/metal_final.log 2>&1 || { tail -30 $(LOGS)/metal_final.log; exit 1; }
+	@grep -E '^(metal|FAIL)' $(LOGS)/metal_final.log
+	cp $(BUILD)/spliced.def $@
+endif
 
 # GDS by KLayout from the DEF and the kit's cell layouts. The register files
 # have no layout and stay empty.
@@ -257,6 +293,12 @@ compact-%:
 lp-%:
 	@$(MAKE) --no-print-directory GRADE=hme_lp $*
 
+spare-%:
+	@$(MAKE) --no-print-directory GRADE=hme_spare $*
+
+rev2-%:
+	@$(MAKE) --no-print-directory GRADE=hme_rev2 $*
+
 # Releases 1.0 to 1.3 rebuild bit for bit: the final DEFs of every variant
 # and its recovery keep the SHA-256 that the release runs gave them.
 release-def:
@@ -267,7 +309,7 @@ release-def:
 # under which nothing may be open.
 RECORD ?=
 RELEASE ?=
-signoff-run:
+signoff-run: $(REV2_COPIES)
 	signoff run signoff/$(GRADE).toml --out build/signoff/$(GRADE) $(RECORD) $(RELEASE)
 
 recovery-run:
@@ -339,8 +381,9 @@ ci-flow: $(BUILD)/6_place.def
 	SDC_FILE=$(FUNC_SDC) $(LAYOUT) flow/checks.tcl > $(LOGS)/checks_func.log 2>&1; status=$$?; grep -E "^(FAIL|flow checks)" $(LOGS)/checks_func.log; exit $$status
 	SDC_FILE=$(SHIFT_SDC) $(LAYOUT) flow/checks.tcl > $(LOGS)/checks_shift.log 2>&1; status=$$?; grep -E "^(FAIL|flow checks)" $(LOGS)/checks_shift.log; exit $$status
 
-equiv: $(BUILD)/6_place.def
-	$(PROVE) $(BUILD)/6_place.v $(BUILD)/equiv > $(LOGS)/equiv.log 2>&1; status=$$?; tail -3 $(LOGS)/equiv.log; exit $$status
+EQUIV_NETLIST ?= $(BUILD)/6_place.v
+equiv: $(if $(METAL_PATCH),$(BUILD)/final.def,$(BUILD)/6_place.def)
+	$(PROVE) $(EQUIV_NETLIST) $(BUILD)/equiv > $(LOGS)/equiv.log 2>&1; status=$$?; tail -3 $(LOGS)/equiv.log; exit $$status
 
 # A variant compares its outline or its pins with hme's placed DEF, as its
 # FLOORPLAN_CHECK gives, and reports the final utilization once there is a
@@ -352,7 +395,7 @@ early: $(BUILD)/6_place.def
 	signoff run signoff/$(GRADE).toml --early $(BUILD)/6_place.def --out build/signoff-early/$(GRADE)
 
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
-signoff-ci:
+signoff-ci: $(REV2_COPIES)
 	signoff run signoff/$(GRADE).toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff-ci/$(GRADE)
 
 # Layout picture, drawn by OpenROAD because the layout tool draws none
@@ -367,8 +410,9 @@ runs/$(GRADE)_routed.png: $(BUILD)/final.def flow/image_routed.tcl
 CI_PARTS := signoff-ci ci-flow early equiv scan-sim check-floorplan xcheck \
 	fast-signoff-ci fast-ci-flow fast-early fast-equiv fast-check-floorplan \
 	compact-ci-flow compact-early compact-equiv compact-check-floorplan \
-	lp-ci-flow lp-early lp-equiv lp-check-floorplan
-# CI first places the four variants side by side, then runs the parts
+	lp-ci-flow lp-early lp-equiv lp-check-floorplan \
+	spare-ci-flow spare-early spare-equiv spare-check-floorplan spare-scan-sim rev2-signoff-ci
+# CI first places the five variants side by side, then runs the parts
 # CI_JOBS at a time, each into a log of its own, at a thread count pinned
 # for CI.
 CI_JOBS ?= 3
@@ -376,7 +420,7 @@ ci: THREADS = 5
 ci:
 	@mkdir -p build/ci
 	@rm -f build/ci/*.result
-	$(MAKE) --no-print-directory -j4 ci-place-place ci-place-fast-place ci-place-compact-place ci-place-lp-place
+	$(MAKE) --no-print-directory -j5 ci-place-place ci-place-fast-place ci-place-compact-place ci-place-lp-place ci-place-spare-place
 	-@$(MAKE) --no-print-directory -k -j$(CI_JOBS) $(addprefix ci-part-,$(CI_PARTS))
 	@for part in $(CI_PARTS); do \
 		if [ "$$(cat build/ci/$$part.result 2>/dev/null)" != passed ]; then echo "== $$part failed"; tail -30 build/ci/$$part.log; fi; \
