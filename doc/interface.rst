@@ -3,6 +3,8 @@ Laugharne-HME interface
 
 The engine takes one 64x64 luma CTU at a time as a 72x72 window of 8-bit samples, hashes every 8x8 position of it, sends the non-flat positions to the hash-table manager as inserts, looks up the aligned 8x8 blocks, keeps the candidates whose check matches, and sends the merged matches to mode decision. This page gives what can be seen at the ports and registers, fully enough to write a testbench or a model from. The engine is built with four hash lanes, and every figure below is for that size.
 
+The engine exists in two revisions. Revision 1 is every released variant (``hme``, ``hme_fast``, ``hme_compact``, ``hme_lp`` and ``hme_spare``). Revision 2 is ``hme_rev2``, made from ``hme_spare`` by a change in metal alone. The two differ only in the value of ID and in how a status snapshot shows STATUS.BUSY at the end of a CTU, as described under Registers. Everything else on this page holds for both.
+
 Clocks and resets
 -----------------
 
@@ -305,8 +307,8 @@ The registers sit in the ``hclk`` domain, 32 bits wide, at word addresses.
    * - 0x000
      - ID
      - RO
-     - 0x484D0104
-     - [31:16] 0x484D, [15:8] version 1, [7:0] lanes 4
+     - 0x484D0104 (revision 1), 0x484D0204 (revision 2)
+     - [31:16] 0x484D, [15:8] version (the revision, 1 or 2), [7:0] lanes 4
    * - 0x004
      - CTRL
      - RW
@@ -353,7 +355,18 @@ The registers sit in the ``hclk`` domain, 32 bits wide, at word addresses.
      - 0
      - Match entries sent, empty ones aside
 
-Counters are 32 bits and wrap. They count in the core and are cleared by a core reset. The registers show a copy that is refreshed continuously, so a reading lags the core by at most 64 ``hclk`` cycles. STATUS.CORE_READY and STATUS.BUSY lag the same way, and an error raised in the core reaches ERR within the same bound. STATUS.CORE_READY, STATUS.BUSY and the six counters are refreshed together from one snapshot of the core, so a core reset reaches all of them in the same refresh, although at the end of a CTU one snapshot may show BUSY at 0 before CTUS counts that CTU.
+Counters are 32 bits and wrap. They count in the core and are cleared by a core reset. The registers show a copy that is refreshed continuously, so a reading lags the core by at most 64 ``hclk`` cycles. STATUS.CORE_READY and STATUS.BUSY lag the same way, and an error raised in the core reaches ERR within the same bound. STATUS.CORE_READY, STATUS.BUSY and the six counters are refreshed together from one snapshot of the core, so a core reset reaches all of them in the same refresh.
+
+Reading the counters
+^^^^^^^^^^^^^^^^^^^^
+
+Drivers wait for a STATUS reading with CORE_READY = 1 and BUSY = 0, then read the counters. A CTU has finished once its marked match entry has been taken at the match port. At revision 2 the snapshot holds BUSY at 1 while the event of a finished CTU is still on its way to CTUS. A snapshot with CORE_READY at 1 and BUSY at 0 then holds the final CTUS, MATCHES, FLATS, REQUESTS and VERIFIED of every CTU that finished before the snapshot was taken, counting CTUs from the last release of the core reset.
+
+Revision 1 has no such hold. The busy flag of a CTU clears one ``clk`` cycle before CTUS counts its end, and MATCHES is counted in the same stage. At the end of a CTU one snapshot may therefore show BUSY at 0 while CTUS and MATCHES do not yet include that CTU. The next snapshot does. FLATS, REQUESTS and VERIFIED take their events earlier and are final in such a snapshot at both revisions.
+
+INSERTS is counted when a beat leaves the insert port, and the extension does not wait for the insert stream. While the manager holds ``ins_ready`` low, INSERTS can lag with BUSY at 0 by up to two beats (at most eight entries), at both revisions.
+
+The rule needs CORE_READY at 1. During a core reset, and after a fabric reset until the first refresh, BUSY and the counters read 0, and the counters start again from 0 when the core reset ends. Revision 2 has one exception. A snapshot taken at the first ``clk`` edge after the core reset takes hold (the sixth edge after ``rst_n`` falls) shows BUSY at 1 with CORE_READY at 0 when the marked match entry of a CTU was taken at the fourth edge, because that CTU's event is still in the crossing and the crossing's event register has no reset. A driver that waits for CORE_READY = 1 is not misled, and the next refresh reads BUSY 0.
 
 AHB-Lite access
 ^^^^^^^^^^^^^^^
@@ -373,6 +386,8 @@ Core reset alone
 ^^^^^^^^^^^^^^^^
 
 All CTU work is dropped: the window being received, the staging, every step in the pipeline, unsent insert, request and match beats, the outstanding requests and both candidate slots. The CTU tag restarts at 0 and the counters are cleared. The registers and the AHB-Lite port keep working, and ERR keeps what it has. An error raised in the core less than one status round (about 8 ``hclk`` cycles) before the reset may not reach ERR. After the reset, the fabric side sends the current CTRL value again without any write, and ``win_ready`` stays low until the core holds it (STATUS.CORE_READY). This holds however short the reset is, even when no ``hclk`` edge falls within it. The hash-table manager drops its outstanding work, as stated under Lookup responses.
+
+The match port can still hand over a marked entry at any of the first four ``clk`` edges after ``rst_n`` falls, before the core enters reset. A CTU that finishes there is not kept in the counters at either revision. If its marked entry is taken at the first or second edge, CTUS counts it and a snapshot can show it before the reset clears the count. If it is taken at the third or fourth edge, it is never counted. CTUs count from the release of the core reset, so software that resets the core in mid-traffic must not rely on the count of a CTU that finished within those four edges.
 
 Fabric reset alone
 ^^^^^^^^^^^^^^^^^^
