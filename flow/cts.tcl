@@ -83,9 +83,17 @@ set_wire_rc -clock -layer M5
 if {![info exists clock_tree_buffers]} {
     set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 }
+set spares [expr {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) ne ""}]
+if {$spares} {
+    source $::env(FLOW_DIR)/spare_clocks.tcl
+    set detached [detach_spare_flops]
+}
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list $clock_tree_buffers
+if {$spares} {
+    attach_spare_flops $detached
+}
 detailed_placement
 
 estimate_parasitics -placement

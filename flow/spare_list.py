@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import math
 import re
 import sys
 
@@ -87,5 +88,16 @@ print(f"spare cells: {len(rows)} in {len({row[1] for row in rows})} islands, " +
       ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())) +
       f"; flops on clk {sum(row[7] == 'clk' for row in flops)}, on hclk {sum(row[7] == 'hclk' for row in flops)}" +
       f"; used {sum(row[9] == 'used' for row in rows)}")
+# Reach: straight-line distance from every other standard cell to the
+# nearest island's centre
+islands = {}
+for row in rows:
+    islands.setdefault(row[1], []).append((float(row[4]), float(row[5])))
+centres = [(sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places)) for places in islands.values()]
+reach = sorted(min(math.hypot(x / units - cx, y / units - cy) for cx, cy in centres)
+               for name, (master, x, y, _) in components.items()
+               if not name.startswith("spare_") and not re.match(r"(FILLER|TAPCELL|DECAP|fakeregfile)", master))
+print(f"reach: half the cells within {reach[len(reach) // 2]:.1f} um of an island, 99% within "
+      f"{reach[int(0.99 * len(reach))]:.1f} um, all within {reach[-1]:.1f} um; {sum(r > 25.0 for r in reach)} of {len(reach)} beyond 25 um")
 if unclocked:
     sys.exit(f"FAIL spare flops without a clock: {' '.join(unclocked)}")

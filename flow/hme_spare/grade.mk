@@ -14,3 +14,10 @@ SIGNOFF_CI_CHECKS := lock,design,bench
 
 # The floorplan check holds the outline and every pin to hme's placed DEF.
 FLOORPLAN_CHECK := --same-outline build/hme/6_place.def
+
+# The hand-off lists every spare cell.
+SPARE_LIST := 1
+
+# hme's own figure: the spares draw no more than the chip's share of the
+# 3% per rail that hme took.
+IR_LIMIT_PERCENT := 2.51
