@@ -29,7 +29,7 @@ export SPARE_CELLS
 export FLOW_DIR := flow
 export BUILD_DIR := $(BUILD)
 
-.PHONY: copies power-breakdown recovery-power-breakdown unit-regions release-def ir-check recovery-ir-check grid-drop negative-endpoints register-file-inputs views synth scan floorplan pins grid place cts repair groute route eco final gds recovery handoff view-check ci-flow equiv check-floorplan early signoff-ci ci image image-routed clock-report vt-mix signoff signoff-run critical-paths recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix FORCE
+.PHONY: copies patch-paths power-breakdown recovery-power-breakdown unit-regions release-def ir-check recovery-ir-check grid-drop negative-endpoints register-file-inputs views synth scan floorplan pins grid place cts repair groute route eco final gds recovery handoff view-check ci-flow equiv check-floorplan early signoff-ci ci image image-routed clock-report vt-mix signoff signoff-run critical-paths recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix FORCE
 
 synth: $(BUILD)/synth.v
 scan: $(BUILD)/2_scan.odb
@@ -123,7 +123,7 @@ $(BUILD)/6_place.def: $(STAMPS)/place
 TIMED := flow/libraries.tcl flow/modes.tcl flow/timing_summary.tcl flow/settings.tcl $(GRADE_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
 run_layout = $(LAYOUT) flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 || { tail -30 $(LOGS)/$(2).log; exit 1; }
 
-$(eval $(call stamp,cts,$(BUILD)/6_place.def flow/cts.tcl $(TIMED),$(LAYOUT)))
+$(eval $(call stamp,cts,$(BUILD)/6_place.def flow/cts.tcl $(SPARE_CELLS:spare_cells.tcl=spare_clocks.tcl) $(TIMED),$(LAYOUT)))
 $(BUILD)/7_cts.odb: $(STAMPS)/cts
 	$(call run_layout,cts,7_cts)
 
@@ -205,27 +205,32 @@ $(RECOVERY)/final.gds: $(STAMPS)/recovery_gds
 	@$(call write_gds,$(RECOVERY)/final.def,$@,$(RECOVERY)/logs/gds.log)
 
 # Hand-off views for chip integration, from each grade's recovered
-# database, in build/handoff/, build/handoff_hme_fast/,
-# build/handoff_hme_compact/ and build/handoff_hme_lp/. The timing views take a copy of the functional SDC without its port drivers,
-# because a driving cell on the clock port is counted into every arc of the
-# model. Each corner's view is written in a session of its own, and so are
+# database (hme_rev2's own, which has no recovery), in build/handoff/ and
+# build/handoff_GRADE/, with the list of spare cells where there are any.
+# The timing views take a copy of the functional SDC without its port
+# drivers, because a driving cell on the clock port is counted into every arc
+# of the model. Each corner's view is written in a session of its own, and so are
 # the hand-off SDCs, whose port delays carry that corner's clock arrival.
 # They are committed in constraints/handoff/ and rewritten here.
 HANDOFF ?= build/handoff
 HANDOFF_SDC := constraints/handoff
 CORNERS := SS TT FF
-handoff_view = HANDOFF_DB=$(RECOVERY)/final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_NAME=$(GRADE) HANDOFF_CORNER=$(1) HANDOFF_LAYOUT=$(2) \
+VIEW_SOURCE := $(if $(METAL_PATCH),$(BUILD),$(RECOVERY))
+handoff_view = HANDOFF_DB=$(VIEW_SOURCE)/final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_NAME=$(GRADE) HANDOFF_CORNER=$(1) HANDOFF_LAYOUT=$(2) \
 	$(LAYOUT) flow/handoff.tcl > $(HANDOFF)/logs/$(1).log 2>&1 || { tail -30 $(HANDOFF)/logs/$(1).log; exit 1; }
 handoff:
 	@$(MAKE) --no-print-directory GRADE=hme views
 	@$(MAKE) --no-print-directory GRADE=hme_fast views
 	@$(MAKE) --no-print-directory GRADE=hme_compact views
 	@$(MAKE) --no-print-directory GRADE=hme_lp views
+	@$(MAKE) --no-print-directory GRADE=hme_spare views
+	@$(MAKE) --no-print-directory GRADE=hme_rev2 views
 
-views: $(RECOVERY)/final.gds
+views: $(VIEW_SOURCE)/final.gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/logs $(HANDOFF_SDC)
-	cp $(RECOVERY)/final.gds $(HANDOFF)/$(GRADE).gds
+	cp $(VIEW_SOURCE)/final.gds $(HANDOFF)/$(GRADE).gds
+	$(if $(SPARE_LIST),python3 flow/spare_list.py $(VIEW_SOURCE)/final.def $(HANDOFF)/$(GRADE)_spares.csv $(if $(METAL_PATCH),--used $(BUILD)/patch_cells.txt))
 	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(HANDOFF)/views_func.sdc
 	$(call handoff_view,SS,1)
 	$(call handoff_view,TT,0)
@@ -281,8 +286,10 @@ FAST_PARTS := $(addprefix fast-,signoff-run critical-paths scan-sim xcheck clock
 	recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix recovery-ir-check)
 COMPACT_PARTS := $(subst fast-,compact-,$(FAST_PARTS))
 LP_PARTS := $(subst fast-,lp-,$(FAST_PARTS)) lp-power-breakdown lp-recovery-power-breakdown
-signoff: gds recovery fast-gds fast-recovery compact-gds compact-recovery lp-gds lp-recovery
-	$(call run_parts,$(SIGNOFF_PARTS) $(FAST_PARTS) $(COMPACT_PARTS) $(LP_PARTS))
+SPARE_PARTS := $(subst fast-,spare-,$(FAST_PARTS))
+REV2_PARTS := $(addprefix rev2-,signoff-run critical-paths patch-paths equiv scan-sim xcheck clock-report vt-mix ir-check)
+signoff: gds recovery fast-gds fast-recovery compact-gds compact-recovery lp-gds lp-recovery spare-gds spare-recovery rev2-synth rev2-gds
+	$(call run_parts,$(SIGNOFF_PARTS) $(FAST_PARTS) $(COMPACT_PARTS) $(LP_PARTS) $(SPARE_PARTS) $(REV2_PARTS))
 
 fast-%:
 	@$(MAKE) --no-print-directory GRADE=hme_fast $*
@@ -324,6 +331,17 @@ critical-paths:
 	$(call critical_paths,slow,max)
 	$(call critical_paths,fast,min)
 	@cat $(BUILD)/critical_paths_max.txt $(BUILD)/critical_paths_min.txt
+
+# The worst setup and hold path through each cell of a metal patch, at SS,
+# TT and FF, on the sign-off run's extracted wires
+patch_paths = TIMING_CORNERS=$(1) PATHS_DB=$(BUILD)/final.odb PATHS_SIGNOFF_DIR=build/signoff/$(GRADE) \
+	PATHS_CELLS=$(BUILD)/patch_cells.txt PATHS_REPORT=$(BUILD)/patch_paths_$(1).txt $(LAYOUT) flow/patch_paths.tcl \
+	> $(LOGS)/patch_paths_$(1).log 2>&1 || { tail -30 $(LOGS)/patch_paths_$(1).log; exit 1; }
+patch-paths:
+	$(call patch_paths,slow)
+	$(call patch_paths,typical)
+	$(call patch_paths,fast)
+	@cat $(BUILD)/patch_paths_slow.txt $(BUILD)/patch_paths_typical.txt $(BUILD)/patch_paths_fast.txt
 
 # The grade's own bar on sign-off's static IR drop, where it is tighter than
 # the specification's, because the chip grid above it takes the rest

@@ -21,3 +21,9 @@ EQUIV_NETLIST := build/hme_rev2/final.v
 
 # The chains are the base's, which the metal ECO leaves as they are.
 SCAN_CHAINS := build/hme_spare/scan_chains.txt
+
+# The hand-off lists every spare cell, with those that the patch used.
+SPARE_LIST := 1
+
+# hme's own figure, as for the base
+IR_LIMIT_PERCENT := 2.51
