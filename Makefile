@@ -422,8 +422,17 @@ doc/hme_placed.png: $(BUILD)/6_place.def flow/image.tcl
 	IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(LOGS)/image.log 2>&1
 
 image-routed: runs/$(GRADE)_routed.png
+ifeq ($(SPARE_LIST),)
 runs/$(GRADE)_routed.png: $(BUILD)/final.def flow/image_routed.tcl
 	IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image_routed.tcl > $(LOGS)/image_routed.log 2>&1
+else
+# With spare cells, KLayout draws the GDS and marks the islands, which a
+# headless OpenROAD cannot highlight.
+runs/$(GRADE)_routed.png: $(BUILD)/final.gds flow/image_spares.py flow/spare_list.py
+	python3 flow/spare_list.py $(BUILD)/final.def $(BUILD)/spares.csv
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/image_spares.py -rd gds=$(BUILD)/final.gds -rd spares=$(BUILD)/spares.csv -rd out=$@ \
+		> $(LOGS)/image_routed.log 2>&1
+endif
 
 CI_PARTS := signoff-ci ci-flow early equiv scan-sim check-floorplan xcheck \
 	fast-signoff-ci fast-ci-flow fast-early fast-equiv fast-check-floorplan \
