@@ -1,7 +1,7 @@
 Laugharne-HME design review
 ===========================
 
-The plan was reviewed against the requirements before any design work, again later for cases of ordering, slots and resets, once more for the faster grade ``hme_fast`` (R17 to R21), and for the compact derivative ``hme_compact`` (R22 to R29), and for the low-power grade ``hme_lp`` (R30 to R37). Each row gives the case that failed on the plan as first written, how the design now handles it, and the test or run that shows it. The tests are runs of the top-level testbench (``+test=NAME``) unless another script is named.
+The plan was reviewed against the requirements before any design work, again later for cases of ordering, slots and resets, once more for the faster grade ``hme_fast`` (R17 to R21), and for the compact derivative ``hme_compact`` (R22 to R29), for the low-power grade ``hme_lp`` (R30 to R37), and for the spare-cell base ``hme_spare`` and the metal-only revision ``hme_rev2`` (R38 to R43, with R44 and R45 from the review of revision 2's RTL patch by an engineer who had no part in it). Each row gives the case that failed on the plan as first written, how the design now handles it, and the test or run that shows it. The tests are runs of the top-level testbench (``+test=NAME``) unless another script is named.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +197,43 @@ The plan was reviewed against the requirements before any design work, again lat
      - serious
      - The grade's equivalence reads clock gates as enables, with the hints that synthesis writes for them, from its first synthesis, and CI runs it.
      - ``make lp-equiv`` in CI, which proves the placed netlist equal to the RTL with the inserted gates read as enables.
+   * - R38
+     - The plan chose the revision by a define in ``rtl/`` and in the locked bench, so every released level would resynthesize from changed text, against the rule that an ECO leaves the frozen design's sources as they are. A version field kept as tie cells through synthesis cannot exist either, since ID is folded into the read multiplexer.
+     - serious
+     - ``rtl/`` and ``tb/`` stay as released. Revision 2's RTL and bench changes are patches in ``eco/`` that make applies to copies under ``build/hme_rev2/``, and ``hme_rev2.json`` names only those copies. ID's bits 8 and 9 change at the inputs of the read multiplexer's last gates, with spare gates.
+     - ``make release-def``: all eight released final DEFs rebuilt bit for bit after the new scripts went in. The lock check of every level.
+   * - R39
+     - The rule that a snapshot with BUSY at 0 never shows CTUS short fails on correct hardware across a core reset (the counters clear) and after a fabric reset (the copies read 0 until the first refresh). INSERTS is counted at the insert port, which the extension does not wait for.
+     - serious
+     - The rule holds only for snapshots with CORE_READY at 1, and covers CTUS, MATCHES, FLATS, REQUESTS and VERIFIED. The interface page states INSERTS' lag for both revisions.
+     - The revision-2 bench's core_reset and fabric_reset runs pass with the check active, holding 15 and 63 counter reads to settled STATUS reads.
+   * - R40
+     - The bad capture edge is one ``clk`` cycle in a snapshot round of about 18, so stepping CTU ends hits it about one time in 18. A revision-2 bench run on revision 1 also fails on ID first, which says nothing about the race.
+     - serious
+     - The fabric_reset run of the revision-2 bench anchors each trial on a fabric reset at one ``clk`` phase and releases an isolated CTU's last entry at each of 18 ``clk`` offsets, then reads STATUS and CTUS. hme_rev2's configuration has a fault that takes the OR out with ID left at version 2.
+     - Sign-off's faults check on hme_rev2: the fault is caught by the fabric_reset run, at offset 8 of 18.
+   * - R41
+     - Spares set dont_touch before their supplies are joined keep VDD and VSS open. The leakage recovery ranks a spare's open output first and stops on a dont_touch cell. The patch's first reconnection of a spare input, or of its tie net, is refused.
+     - serious
+     - Supplies are joined before dont_touch. Spares are RVT from the start, and the recovery leaves every dont_touch cell alone. The metal ECO lifts dont_touch from exactly the spares and tie nets that it uses.
+     - Sign-off's LVS and supply items on hme_spare, hme_spare_recovery's run, and ``make release-def`` on the eight released recoveries.
+   * - R42
+     - The stitch takes every scan flop, so a spare scan flop would join a chain. A non-scan spare flop fails the floorplan check's scan-flop count, and one off the tree fails sign-off's constrained item.
+     - serious
+     - Spare flops are SDFHx1, created after the stitch and free of dont_touch. They are taken off their clock while the tree is built and join the nearest leaf net of their own clock afterwards.
+     - The scan simulation on hme_spare: nine chains of hme's lengths, 41 spare flops outside them. Sign-off's constrained item and the floorplan check (every flop an SDFH).
+   * - R43
+     - With signals on M1 to M7, freezing only V7 to M9 passes whatever the ECO does, while a rerun of the router moves neighbours and clock trunks on M5 to M7, where hme has +6.9 ps of hold and a 44.45 ps window at the port registers.
+     - serious
+     - The patch's nets alone are routed, on M2 to M4, with every other net held as fixed special wiring, and spliced into the base DEF. hme_rev2's frozen table holds V4 to V8 and M5 to M9, and the base layers.
+     - Sign-off's frozen check on hme_rev2, with its count of rerouted nets against the patch's 22 routed nets (the revision's run record).
+   * - R44
+     - At revision 2 a snapshot taken at the first capture edge after a core reset takes hold shows BUSY at 1 with CORE_READY at 0 when a CTU's last entry was taken just before the reset, since ``ctu_event`` has no reset. The plan said that BUSY reads 0 during a core reset.
+     - minor
+     - None in the RTL, since revision 2's function is set as ``core_busy | ctu_event``, and a driver that waits for CORE_READY = 1 is not misled. The interface page states the case.
+     - A directed simulation in the review showed it. The project's bench does not test it, and it is listed as open.
+   * - R45
+     - Counting finished CTUs from the last rise of ``rst_n`` is wrong for a short reset pulse: the core reset takes hold four ``clk`` edges after ``rst_n`` falls, and a CTU finished at the first or second of them is counted and then cleared.
+     - minor
+     - The interface page states that CTUs count from the release of the core reset. The bench counts from five edges after ``rst_n`` rises and drops a pending comparison across any reset.
+     - The revision-2 bench's core_reset run, which passes with the check active.

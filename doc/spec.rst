@@ -419,3 +419,76 @@ The row-hash and column-hash datapath registers have no enable and stay as they 
 Behind the gates the tree drives fewer loads, and every tree buffer toggles in every cycle, so the grade gives the tree builder BUFx4 and BUFx8 only, without hme's BUFx12f leaves. The trunk and the root of each subtree stay BUFx12f. That is 16 ps more insertion at SS for 0.65 mW less at TT, with every clock pin within the slew limit and the port registers within 44.45 ps of the mean arrival. With less power on hme's grid the static drop falls, and the grade is held to hme's 2.51% (``make lp-ir-check``), since the chip's share at lower power is no larger than at hme's.
 
 It has its own design file (``hme_lp.json``), settings (``flow/hme_lp/settings.tcl`` and ``flow/hme_lp/clock_gating.tcl``) and sign-off configurations, takes hme's outline from ``flow/hme_outline.tcl`` as the faster grade does, and it builds into ``build/hme_lp/`` with ``make lp-TARGET``.
+
+Spare-cell base hme_spare
+-------------------------
+
+``hme_spare`` is hme at revision 1 with spare cells in its base layers, so that a change of function after tape-out can be made in metal alone. It has hme's RTL, design data, clocks, modes, uncertainties, port budgets, macros, outline, pins and power grid, and its leakage recovery ``hme_spare_recovery`` is the base that a chip takes. Its cells, places, fill and Vt are the base layers of every later metal revision.
+
+The spares stand in islands of one mix, placed after global placement and the scan stitch, one island in each tile of a grid of 20 x 20 um over the core, at the free place nearest the tile's centre. Any gate of a patch then finds every kind of spare within about 14 um in a straight line, and a wire of 25 um adds some 10 ps at SS. Islands keep the macros' halo and a band of 8 um in front of each register file's pin face and under it, because an island there crowded the wires into the register file's pins (the spare base's run record). Tiles that lie mostly over the macros find no place, so the core has 41 islands of 12 cells, 492 cells in all, about 0.9% of the placed cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of an island
+     - Inputs
+     - Use in a patch
+   * - Two INVx1
+     - tied low
+     - inversions
+   * - Two NAND2x1
+     - tied high
+     - AND or OR of two signals in either polarity, or an inverter with one input left on its tie
+   * - One NOR2x1
+     - tied low
+     - as NAND2, the other polarity
+   * - One BUFx2
+     - tied low
+     - a long or loaded net
+   * - One AOI22x1 and one OAI21x1
+     - tied low
+     - an AND-OR or OR-AND term of up to four inputs
+   * - One XOR2x1
+     - tied low
+     - a parity or compare bit
+   * - One TIEHIx1 and one TIELOx1
+     - none
+     - the island's own ties, so no tie net crosses the core
+   * - One SDFHx1
+     - D, SI and SE tied low
+     - one more state bit, of the design's scan kind
+
+Every spare is RVT, the flavour that the recovery leaves the rest of the logic in. Its supplies are joined before the gates and ties are set dont_touch, since the grid connection passes dont_touch cells by (review finding R41). dont_touch keeps them through repair, and the leakage recovery leaves every dont_touch cell alone. The spare flops stay free of dont_touch, which would stop the tree builder, and outside the scan chains, so the chains are hme's (review finding R42). They are taken off their clock while the tree is built, because as sinks of the tree builder they raised the skew at SS from 9.4 to 16.1 ps and nearly tripled the hold buffers, and then each joins the leaf net whose buffer stands nearest on its own clock. A flop takes ``hclk`` where its island's tile holds a tenth or more of the ``hclk`` registers (3 islands) and ``clk`` elsewhere. The west of the core holds few free-running registers, so some spare flops there hang far from their leaf buffer and are clocked up to about 35 ps after the latest register. A patch that uses one of them times it.
+
+``make handoff`` writes ``hme_spare_spares.csv`` beside the views, with every spare's kind, master, place, clock and tie nets.
+
+It has its own design file (``hme_spare.json``), settings (``flow/hme_spare/settings.tcl``) and sign-off configurations, takes hme's outline from ``flow/hme_outline.tcl``, and builds into ``build/hme_spare/`` with ``make spare-TARGET``. The spares are placed by ``flow/spare_cells.tcl`` and joined to the tree by ``flow/spare_clocks.tcl``. Its static drop is held to hme's 2.51% (``make spare-ir-check``).
+
+Revision 2 and hme_rev2
+-----------------------
+
+Revision 2 changes one function and the ID. At revision 1, ``done_pulse`` in the extension clears the slot's busy flag at the next ``clk`` edge, while the crossing registers the same event once more (``ctu_event``) before ``ctus_count`` counts it. The one snapshot capture edge in between takes ``core_busy`` at 0 with the old count, so a driver that waits for STATUS.BUSY = 0 and then reads CTUS can read one CTU short. At revision 2 ``busy_bus`` takes ``core_busy | ctu_event``, one OR on the D side of one register and no new register, and ID reads 0x484D0204. The interface page states the rule for both revisions.
+
+``rtl/`` and ``tb/`` stay as released. The change is the patch ``eco/rev2_rtl.patch`` and the bench's change ``eco/rev2_bench.patch``, which make applies to copies under ``build/hme_rev2/``, and ``hme_rev2.json`` names those copies (review finding R38). ``make rev2-synth`` synthesizes the revision-2 RTL, which sign-off takes as the reference netlist.
+
+``hme_rev2`` is revision 2 made in metal on ``hme_spare_recovery``'s final database: no cell is added, removed, moved, resized or swapped, fill included, and only wires and vias of M1 to M4 change. There is no recovery after it, since a Vt swap is a base-layer change. The patch ``eco/rev2_metal.txt`` is written by hand from a comparison of the revision-2 synthesis with the base netlist, because no tool computes a functional patch. It names each spare used and each pin connected or cut, and uses nine spares of three islands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Spares
+     - Logic
+   * - BUSY's OR
+     - ``spare_06``: two INVx1 and the AOI22x1
+     - busy_bus's D becomes the old D or (capture and ``ctu_event``), inverted twice
+   * - ID decode
+     - ``spare_05``: NOR2x1 and a NAND2x1
+     - id_miss, low only when ID is read, rebuilt from the decoder's own terms
+   * - ID bits 8 and 9
+     - ``spare_15``: two INVx1 and two NAND2x1
+     - at the inputs of the read multiplexer's last gates for bits 8 and 9
+
+Synthesis folds the ID into the read multiplexer of ``ahb_hrdata``, so the version field is changed at those gates, not at a constant. The base's own id_miss net runs on M5 and M6, and every net that the patch touches is routed again as a whole, so the patch rebuilds the term from nets on M1 to M4 instead.
+
+The metal ECO stage (``make rev2-final``) reads the base's routed database, lifts dont_touch from exactly the spares that the patch uses, applies the patch (``eco/metal_patch.tcl``), and writes the patched DEF with the touched nets unrouted. In a scratch session from that DEF every other net becomes a special net with its wires as fixed shapes, so that the router cannot move them, and the touched nets are routed on M2 to M4 (``flow/eco_route.tcl``). Their wiring is then spliced into the patched DEF (``flow/eco_splice.py``), so every other net keeps its text byte for byte, and the stage writes the final DEF, database and netlist and lists the cells and nets that it touched (review finding R43). Sign-off's frozen check holds the base layers, the ports, pins and outline, and V4 to V8 and M5 to M9, and its count of rerouted nets must equal the patch's.

@@ -104,6 +104,20 @@ The low-power grade
 
 ``hme_lp`` has the same RTL, clock and testbench as hme. Its netlists differ, since 4,473 registers sit behind clock gates that synthesis inserted in place of their hold multiplexers. The sign-off run of its recording passed all twelve runs at 889 ps, and the gate-level runs on its synthesized and final netlists from three random starts and from all ones, with the same coverage and mutants as hme: 99.7% of lines, 99.0% of branches, 26 of 30 and 20 of 20. The workload run took 1,152 cycles per CTU, and its activity gives the grade's power. The scan shift simulation passed on all nine chains of both its layouts, with every gate's test enable on ``scan_en``, and the equivalence of its placed netlist, with the inserted gates read as enables, runs in CI.
 
+The spare-cell base and revision 2
+----------------------------------
+
+``hme_spare`` has hme's RTL, clock and testbench, and its own design file names the same files. Its netlists carry 492 spare cells whose outputs are open, so they add nothing that the bench or the equivalence can see. The scan shift simulation on its netlists gives the nine chains hme's lengths, with the 41 spare flops outside them. ``make scan-sim`` holds the chain list to the scan flops other than spares and prints how many spares it left out; counting the spares as well, the same run fails with the chain list at 14,878 flops and the netlist at 14,924.
+
+Revision 2's bench is the locked testbench with ``eco/rev2_bench.patch`` applied to a copy in ``build/hme_rev2/tb/``. It expects ID 0x484D0204 and adds two checks.
+
+- A rule check in every run. Once a STATUS read shows CORE_READY = 1 and BUSY = 0, every later read of CTUS, MATCHES and REQUESTS must hold at least what the ports had finished when that STATUS read began (marked last entries taken, non-empty match entries, requests taken). CTUs count from five ``clk`` edges after ``rst_n`` rises, and a reset of either domain drops the pending comparison. INSERTS is exempt, since it may lag by two beats while ``ins_ready`` is low.
+- A sweep at the end of the fabric_reset run. The capture edge that revision 1 gets wrong is one ``clk`` cycle in a snapshot round of 8 ``hclk`` cycles, so a CTU end hits it only by chance. Each of 18 trials holds the last entry of an isolated CTU, applies a fabric reset at the same ``clk`` phase, which restarts the snapshot handshake at a known edge, and releases the entry 36 + k ``clk`` cycles after ``hresetn`` rises, for k = 0 to 17. It then reads STATUS and CTUS in pairs until STATUS shows CORE_READY = 1 and BUSY = 0, and compares CTUS, FLATS, REQUESTS, VERIFIED and MATCHES exactly with the totals expected. Both clock periods are whole picoseconds in the bench, so the phase recurs exactly.
+
+All twelve runs pass on revision 2, and the fabric_reset run's simulated time grows from 28.1 to 54.1 us. With the OR taken out of the revision-2 copy and ID left at version 2, the fabric_reset run fails at offset 8 (``CTUS reads 24 right after STATUS 00000002, expected 25``), at seeds 1 to 9. Other ``clk`` periods move the offset (9 at 800 ps, 5 at 950 ps) but every one tried was caught. hme_rev2's sign-off configuration carries that fault (``tests/faults/rev2_no_busy_or.patch``), so every sign-off run shows that the check catches the race. Sign-off runs the revision-2 bench, its coverage and mutants and the gate-level runs on hme_rev2's netlists, and CI runs the bench.
+
+The project's equivalence proves hme_rev2's final netlist, from the metal ECO, equal to the revision-2 RTL (``make rev2-equiv``). The same check on the base netlist of ``hme_spare_recovery`` against the revision-2 RTL fails. The scan shift simulation passes on the ECO's netlist with the base's chains, and the four-state simulation passes on the revision-2 RTL.
+
 Other project checks
 --------------------
 
@@ -118,6 +132,8 @@ Not checked
 - Setting and clearing an ERR bit in the same cycle cannot be placed from the ports, so the rule that the set wins is not tested.
 - The scan simulation checks chain order and length but not that the flop named at each position is the one wired there.
 - Scan shift timing is left to the sign-off command's timing in mode ``shift``; the scan simulation has zero delay.
+- At revision 2, the snapshot that shows BUSY at 1 with CORE_READY at 0 at the start of a core reset (review finding R44) is not tested by the bench.
+- No spare flop is used by a patch yet, so a spare flop's function and its late clock are seen only in sign-off's timing of the unused flops.
 - In the control transfer sweep only the second reset at each offset is followed by a CTU, so a CTU follows one-cycle resets at odd offsets only and two-cycle resets at even offsets only. Longer resets are not swept.
 - The transfer of the reset value to the core has no stated length, so the sweep offers beat 0 only from 14 ``hclk`` cycles after the reset. A window taken before then would not be seen.
 - A dropped write with ENABLE at 0 that differs from the reset value only in FILTER or LOOKUP cannot be seen at the ports, because ENABLE must be written before any CTU and that write sets FILTER and LOOKUP as well.
