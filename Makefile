@@ -316,10 +316,10 @@ release-def:
 # under which nothing may be open.
 RECORD ?=
 RELEASE ?=
-signoff-run: $(REV2_COPIES)
+signoff-run: $(REV2_COPIES) $(BUILD)/synth.v $(BUILD)/final.gds
 	signoff run signoff/$(GRADE).toml --out build/signoff/$(GRADE) $(RECORD) $(RELEASE)
 
-recovery-run:
+recovery-run: $(RECOVERY)/final.gds
 	signoff run signoff/$(GRADE)_recovery.toml --out build/signoff/$(GRADE)_recovery $(RECORD) $(RELEASE)
 
 # The ten worst setup endpoints at SS and hold endpoints at FF in mode func,
