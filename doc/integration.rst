@@ -1,7 +1,7 @@
 Laugharne-HME integration notes
 ===============================
 
-hme is one flat ASAP7 macro of 201.96 x 100.98 um that runs the hash block-matching engine of one encoder core at 1.125 GHz. Its faster grade ``hme_fast`` runs the same design at 1.2 GHz in the same outline, the compact derivative ``hme_compact`` runs it in 80% of the area, and the low-power grade ``hme_lp`` gates the clocks of its held registers in hme's outline. A section for each says what differs. The chip places four engines, each abutting its hash-table manager on the south edge. The function and the port behaviour are on the interface page, and the design itself in the specification.
+hme is one flat ASAP7 macro of 201.96 x 100.98 um that runs the hash block-matching engine of one encoder core at 1.125 GHz. Its faster grade ``hme_fast`` runs the same design at 1.2 GHz in the same outline, the compact derivative ``hme_compact`` runs it in 80% of the area, the low-power grade ``hme_lp`` gates the clocks of its held registers in hme's outline, and ``hme_spare`` carries spare cells on which revision 2 (``hme_rev2``) is made in metal. A section for each says what differs. The chip places four engines, each abutting its hash-table manager on the south edge. The function and the port behaviour are on the interface page, and the design itself in the specification.
 
 Unless another run is named, the figures come from the release runs of releases 1.0 and 1.1, which gave hme the same figures, as their run records show.
 
@@ -416,10 +416,66 @@ Below its trunk and the roots of its subtrees, the tree of ``clk`` is built from
 
 Each engine draws about 6.9 mW less than hme at TT, or 27.6 mW for four. The register files and the registers behind the RTL's own gates, which are open in most cycles, are now three quarters of it. The static drop hardly falls, because its worst lies at the column-state macros, whose power is fixed, so the chip's share of the 3% per rail stays as for hme. The leakage at SS is higher than hme's because the tree's buffers and most of the gates are LVT or SLVT, which the recovery leaves alone, as it does every clock cell. It still lies far inside the chip's Vt budget.
 
+Spare cells and metal ECOs
+--------------------------
+
+``hme_spare`` is hme at revision 1 with 492 spare cells in 41 islands, so that a later change of function can be made in metal alone. Its function, RTL, outline, pins with their places and layers, power pins, modes, resets, scan chains and port budgets are hme's, and the macro and its Liberty cell are named ``hme``, so it drops into hme's place in the chip. ``make handoff`` writes its views into ``build/handoff_hme_spare/`` from its recovered database, which is the base layers that a chip takes, with ``hme_spare_spares.csv``: every spare's island, kind, master, place, orientation, clock, tie nets and pins. Revision 2 (``hme_rev2``) is made on that base in metal, and its views go into ``build/handoff_hme_rev2/``, with the same list marking the nine spares that it used. A chip that takes the spare base can change to revision 2 by its metal masks alone.
+
+An island holds two INVx1, two NAND2x1, a NOR2x1, a BUFx2, an AOI22x1, an OAI21x1, an XOR2x1, a TIEHIx1, a TIELOx1 and an SDFHx1, all RVT, on a grid of 20 um. Half the standard cells lie within 8.6 um of an island, 99% within 23.6 um and all within 27.2 um (``flow/spare_list.py``). NAND inputs are tied high and all others low, and outputs are open. The gates and tie cells are dont_touch, so the recovery leaves them as placed. The spare flops are on the tree, 38 on ``clk`` and 3 on ``hclk``, outside the scan chains and with D, SI and SE tied low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (sign-off of the closed layout unless named)
+     - hme
+     - hme_spare
+   * - Cells placed; cell area; utilization
+     - 55,742; 9,258 um2; 56.5%
+     - 56,393; 9,316 um2; 56.8%
+   * - Setup at SS in func; hold at FF
+     - +34.5 ps; +6.9 ps
+     - +36.9 ps; +7.0 ps
+   * - ``clk`` insertion, mean at SS, TT and FF (final clock report)
+     - 236.2, 175.6 and 142.0 ps
+     - 234.8, 174.0 and 140.5 ps
+   * - ``clk`` skew at SS (final clock report)
+     - 11.2 ps
+     - 23.5 ps, set by the spare flops
+   * - Port registers against the mean arrival, worst at any corner
+     - 4.9 ps, limit 44.45 ps
+     - 10.8 ps, limit 44.45 ps
+   * - Worst clock-pin slew (sign-off)
+     - 34.8 ps at TT
+     - 54.6 ps, at a spare flop
+   * - Power at TT, workload activity
+     - 79.4 mW
+     - 79.6 mW
+   * - Block's static IR drop, worst rail, every M9 strap fed
+     - 2.507%
+     - 2.511%
+   * - Standard-cell leakage at SS, before and after recovery
+     - 241 and 165 uW
+     - 238 and 166 uW
+   * - SLVT, LVT and RVT after recovery
+     - 1.2%, 4.5% and 94.3%
+     - 1.2%, 4.6% and 94.2%
+
+The spare flops stand where the west of the core has few free-running registers, so some hang on a leaf net far from its buffer. The latest is clocked 16 ps after the mean arrival at SS, which sets the larger skew and the slowest clock pin. The registers on port paths are not affected.
+
+The next metal ECO
+^^^^^^^^^^^^^^^^^^
+
+A metal revision starts from ``hme_spare_recovery``'s final database and changes only wires and vias of M1 to M4. Its steps, as revision 2 took them:
+
+1. Patch the RTL and the bench as files in ``eco/`` that make applies to copies under ``build/hme_rev2/`` (or a folder of the new revision), and synthesize the copies (``make rev2-synth``) for the reference netlist.
+2. Compare that synthesis with the base netlist (``build/hme_spare_recovery/final.v``) around the changed registers, and write the patch by hand (``eco/rev2_metal.txt``): ``use`` lines name the spares, and ``connect`` lines move a pin onto a net, where a net named as INSTANCE/PIN is the base's net on that pin. Take spares from the nearest islands in the spare list, and tap and cut only nets that the base routes on M1 to M4, since every touched net is routed again on M2 to M4.
+3. ``make rev2-final`` applies the patch, routes its nets with every other wire held, and splices them into the base DEF. It fails on a net that still has wire above M4, a router violation, an open or a wire above M4.
+4. Prove the ECO netlist equal to the new RTL (``make rev2-equiv``), time the patch (``make rev2-patch-paths``), and run sign-off with the frozen table, whose count of rerouted nets must equal the patch's.
+
 Not checked and open
 --------------------
 
-For all four variants:
+For all variants:
 
 - The IR drop was judged with every M9 strap fed, as said above.
 - The register-file paths, power and IR rest on typical-only views.

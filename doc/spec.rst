@@ -458,7 +458,7 @@ The spares stand in islands of one mix, placed after global placement and the sc
      - D, SI and SE tied low
      - one more state bit, of the design's scan kind
 
-Every spare is RVT, the flavour that the recovery leaves the rest of the logic in. Its supplies are joined before the gates and ties are set dont_touch, since the grid connection passes dont_touch cells by (review finding R41). dont_touch keeps them through repair, and the leakage recovery leaves every dont_touch cell alone. The spare flops stay free of dont_touch, which would stop the tree builder, and outside the scan chains, so the chains are hme's (review finding R42). They are taken off their clock while the tree is built, because as sinks of the tree builder they raised the skew at SS from 9.4 to 16.1 ps and nearly tripled the hold buffers, and then each joins the leaf net whose buffer stands nearest on its own clock. A flop takes ``hclk`` where its island's tile holds a tenth or more of the ``hclk`` registers (3 islands) and ``clk`` elsewhere. The west of the core holds few free-running registers, so some spare flops there hang far from their leaf buffer and are clocked up to about 35 ps after the latest register. A patch that uses one of them times it.
+Every spare is RVT, the flavour that the recovery leaves the rest of the logic in. Its supplies are joined before the gates and ties are set dont_touch, since the grid connection passes dont_touch cells by (review finding R41). dont_touch keeps them through repair, and the leakage recovery leaves every dont_touch cell alone. The spare flops stay free of dont_touch, which would stop the tree builder, and outside the scan chains, so the chains are hme's (review finding R42). They are taken off their clock while the tree is built, because as sinks of the tree builder they raised the skew at SS from 9.4 to 16.1 ps and nearly tripled the hold buffers, and then each joins the leaf net whose buffer stands nearest on its own clock. A flop takes ``hclk`` where its island's tile holds a tenth or more of the ``hclk`` registers (3 islands) and ``clk`` elsewhere. The west of the core holds few free-running registers, so some spare flops there hang far from their leaf buffer, and the latest is clocked 16 ps after the mean arrival at SS in the routed layout. A patch that uses one of them times it.
 
 ``make handoff`` writes ``hme_spare_spares.csv`` beside the views, with every spare's kind, master, place, clock and tie nets.
 

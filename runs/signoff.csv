@@ -111,3 +111,31 @@ hme_recovery,setup_slack_ns,0.02567
 hme_recovery,synth_cells,49798
 hme_recovery,timed_endpoints,75934
 hme_recovery,wire_length_um,267792
+hme_spare,bench_ctu_cycles,1152
+hme_spare,cell_area_um2,9315.67
+hme_spare,core_area_um2,19744.2
+hme_spare,die_area_um2,20393.9
+hme_spare,excepted_endpoints,30656
+hme_spare,exceptions,13
+hme_spare,hold_slack_ns,0.006992
+hme_spare,max_delays_ns,7.889
+hme_spare,period_ns,0.889
+hme_spare,power_mw,79.6074
+hme_spare,setup_slack_ns,0.036906
+hme_spare,synth_cells,49798
+hme_spare,timed_endpoints,75934
+hme_spare,wire_length_um,271967
+hme_spare_recovery,bench_ctu_cycles,1152
+hme_spare_recovery,cell_area_um2,9315.67
+hme_spare_recovery,core_area_um2,19744.2
+hme_spare_recovery,die_area_um2,20393.9
+hme_spare_recovery,excepted_endpoints,30656
+hme_spare_recovery,exceptions,13
+hme_spare_recovery,hold_slack_ns,0.006992
+hme_spare_recovery,max_delays_ns,7.889
+hme_spare_recovery,period_ns,0.889
+hme_spare_recovery,power_mw,79.4646
+hme_spare_recovery,setup_slack_ns,0.026268
+hme_spare_recovery,synth_cells,49798
+hme_spare_recovery,timed_endpoints,75934
+hme_spare_recovery,wire_length_um,271967
