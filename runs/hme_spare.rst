@@ -62,7 +62,7 @@ Both are sign-off's figures on the closed layout. One sign-off of run B failed L
 Recorded sign-off
 -----------------
 
-``make spare-signoff-run RECORD=--record`` and ``make spare-recovery-run RECORD=--record`` on commit e42fcbe with the later ``Makefile`` fix gave SIGNOFF PASS for both levels (28 and 29 checks passed), and their figures are in ``runs/signoff.csv``. Against hme's release figures:
+``make spare-signoff-run RECORD=--record`` and ``make spare-recovery-run RECORD=--record`` on the tree of commit 5f55702 gave SIGNOFF PASS for both levels (28 and 29 checks passed), and their figures are in ``runs/signoff.csv``. Against hme's release figures:
 
 .. list-table::
    :header-rows: 1

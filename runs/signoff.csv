@@ -111,6 +111,20 @@ hme_recovery,setup_slack_ns,0.02567
 hme_recovery,synth_cells,49798
 hme_recovery,timed_endpoints,75934
 hme_recovery,wire_length_um,267792
+hme_rev2,bench_ctu_cycles,1152
+hme_rev2,cell_area_um2,9315.67
+hme_rev2,core_area_um2,19744.2
+hme_rev2,die_area_um2,20393.9
+hme_rev2,excepted_endpoints,30656
+hme_rev2,exceptions,13
+hme_rev2,hold_slack_ns,0.006992
+hme_rev2,max_delays_ns,7.889
+hme_rev2,period_ns,0.889
+hme_rev2,power_mw,79.4649
+hme_rev2,setup_slack_ns,0.026268
+hme_rev2,synth_cells,49785
+hme_rev2,timed_endpoints,75934
+hme_rev2,wire_length_um,272043
 hme_spare,bench_ctu_cycles,1152
 hme_spare,cell_area_um2,9315.67
 hme_spare,core_area_um2,19744.2
