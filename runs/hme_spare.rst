@@ -42,7 +42,7 @@ With the spare flops among the tree builder's sinks, the layout closed and sign-
      - Cell area
      - Hold buffers
      - Power TT
-   * - A: spare flops in the tree (7bee0bc)
+   * - A: spare flops in the tree (09a0860)
      - +45.3 ps
      - +7.4 ps
      - 58,941

@@ -57,3 +57,11 @@ release_hme_compact_d0694c6,sign-off (hme_compact; release 1.3; --release),55.1,
 recovery_release_hme_compact_d0694c6,recovery ECO sign-off (hme_compact; release 1.3; --release),25.9,0.0,6.4,0,0,11189,56480,d0694c6,release_1_3.rst,79.19
 release_hme_lp_d0694c6,sign-off (hme_lp; release 1.3; --release),43.3,0.0,6.5,0,0,10711,50860,d0694c6,release_1_3.rst,72.53
 recovery_release_hme_lp_d0694c6,recovery ECO sign-off (hme_lp; release 1.3; --release),25.3,0.0,6.7,0,0,10711,50860,d0694c6,release_1_3.rst,72.36
+hme_spare_islands_50,detailed route (hme_spare: 50 islands at the tile centres; 3 router faults at a pin of u_cand1),,,,,3,,,before 09a0860,hme_spare.rst,
+hme_spare_islands_46,detailed route (hme_spare: 46 islands 8 um from the pin faces; 3 faults at the same pin),,,,,3,,,before 09a0860,hme_spare.rst,
+hme_spare_islands_41,detailed route (hme_spare: 41 islands clear of pin faces and macro bottoms; 21 faults at vias inside three register files' edges),,,,,21,,,before 09a0860,hme_spare.rst,
+signoff_hme_spare_a_09a0860,sign-off (hme_spare run A: V4 keep-out; spare flops in the tree; all but the record passed),45.3,0.0,7.4,0,0,9508,58941,09a0860,hme_spare.rst,80.03
+signoff_hme_spare_5f55702,sign-off (hme_spare run B: spare flops on leaf nets; recorded),36.9,0.0,7.0,0,0,9316,56393,5f55702,hme_spare.rst,79.61
+recovery_hme_spare_5f55702,recovery ECO sign-off (hme_spare_recovery; recorded),26.3,0.0,7.0,0,0,9316,56393,5f55702,hme_spare.rst,79.46
+metal_eco_hme_rev2,metal ECO (hme_rev2: 9 spares; 22 nets routed on M2 to M4 with 0 router violations),,,,,0,,,e42fcbe,hme_rev2.rst,
+signoff_hme_rev2_5f55702,sign-off (hme_rev2; frozen: 0 cells changed, 23 nets rerouted; recorded),26.3,0.0,7.0,0,0,9316,56393,5f55702,hme_rev2.rst,79.46
