@@ -62,7 +62,7 @@ The ECO run
     replaced 22 of 59118 nets in build/hme_rev2/spliced.def
     metal: 442 spare gates kept for the next revision
 
-The routing took 4 s, with every other net held as special wiring, and no wire or via lies above M4. ``make rev2-equiv`` proved the final netlist equal to the revision-2 RTL, and the same check of hme_spare_recovery's netlist against the revision-2 RTL failed (``equivalence: FAIL``), as it must.
+The routing took 4 s, with every other net held as special wiring, and no wire or via lies above M4. ``make rev2-equiv`` proved the final netlist equal to the revision-2 RTL, and the same check of hme_spare_recovery's netlist against the revision-2 RTL failed, as it must, with its first difference at ``ahb_hrdata[8]``.
 
 Recorded sign-off
 -----------------
