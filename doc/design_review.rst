@@ -226,7 +226,7 @@ The plan was reviewed against the requirements before any design work, again lat
      - With signals on M1 to M7, freezing only V7 to M9 passes whatever the ECO does, while a rerun of the router moves neighbours and clock trunks on M5 to M7, where hme has +6.9 ps of hold and a 44.45 ps window at the port registers.
      - serious
      - The patch's nets alone are routed, on M2 to M4, with every other net held as fixed special wiring, and spliced into the base DEF. hme_rev2's frozen table holds V4 to V8 and M5 to M9, and the base layers.
-     - Sign-off's frozen check on hme_rev2, with its count of rerouted nets against the patch's 22 routed nets (the revision's run record).
+     - Sign-off's frozen check on hme_rev2: 0 cells added, removed, moved or resized, and 23 nets rerouted, the patch's 23 (the revision's run record).
    * - R44
      - At revision 2 a snapshot taken at the first capture edge after a core reset takes hold shows BUSY at 1 with CORE_READY at 0 when a CTU's last entry was taken just before the reset, since ``ctu_event`` has no reset. The plan said that BUSY reads 0 during a core reset.
      - minor
