@@ -29,7 +29,7 @@ export SPARE_CELLS
 export FLOW_DIR := flow
 export BUILD_DIR := $(BUILD)
 
-.PHONY: copies patch-paths power-breakdown recovery-power-breakdown unit-regions release-def ir-check recovery-ir-check grid-drop negative-endpoints register-file-inputs views synth scan floorplan pins grid place cts repair groute route eco final gds recovery handoff view-check ci-flow equiv check-floorplan early signoff-ci ci image image-routed clock-report vt-mix signoff signoff-run critical-paths recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix FORCE
+.PHONY: copies patch-paths power-breakdown recovery-power-breakdown unit-regions release-def ir-check recovery-ir-check grid-drop negative-endpoints register-file-inputs macro-neighbourhood views synth scan floorplan pins grid place cts repair groute route eco final gds recovery handoff view-check ci-flow equiv check-floorplan early signoff-ci ci image image-routed clock-report vt-mix signoff signoff-run critical-paths recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix FORCE
 
 synth: $(BUILD)/synth.v
 scan: $(BUILD)/2_scan.odb
@@ -387,6 +387,16 @@ negative-endpoints:
 # at global placement: make compact-unit-regions
 unit-regions: $(BUILD)/6_place.def
 	@python3 flow/unit_regions.py $(BUILD)/synth.v $(PLATFORM_DIR) --placed $(BUILD)/6_place.def
+
+# Standard cells within 5, 10 and 20 um of one macro and the power that they
+# draw by kind, by the layout tool's own estimate at TT:
+# make spare-macro-neighbourhood NEIGHBOURHOOD_MACRO=u_colst0.u_macro
+NEIGHBOURHOOD_DB ?= $(BUILD)/final.odb
+NEIGHBOURHOOD_MACRO ?= u_colst0.u_macro
+macro-neighbourhood:
+	TIMING_CORNERS=typical NEIGHBOURHOOD_DB=$(NEIGHBOURHOOD_DB) NEIGHBOURHOOD_MACRO=$(NEIGHBOURHOOD_MACRO) $(LAYOUT) flow/macro_neighbourhood.tcl \
+		> $(LOGS)/macro_neighbourhood.log 2>&1 || { tail -30 $(LOGS)/macro_neighbourhood.log; exit 1; }
+	@sed -n '/^neighbourhood/,$$p' $(LOGS)/macro_neighbourhood.log
 
 # How each register-file input is driven: make fast-register-file-inputs
 INPUTS_DB ?= $(BUILD)/final.odb
