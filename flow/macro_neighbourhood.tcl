@@ -2,7 +2,8 @@
 # judging what raises the static drop at that macro. Power is the layout
 # tool's own estimate at the typical corner with its default activity and
 # wires estimated from placement, so it ranks the cells and compares two
-# layouts; it is not sign-off's figure with the workload.
+# layouts; it is not sign-off's figure with the workload. The hold buffers
+# nearby are listed with the pins that they drive.
 
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(NEIGHBOURHOOD_DB)
@@ -39,6 +40,7 @@ foreach ring $rings {
     }
 }
 set corner [sta::cmd_corner]
+set hold_rows {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
     set cell_box [$inst getBBox]
@@ -55,6 +57,18 @@ foreach inst [$block getInsts] {
     }
     set total [lindex [sta::instance_power $sta_inst $corner] 3]
     set kind [cell_kind [$inst getName]]
+    if {$kind eq "hold"} {
+        set sinks {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach sink [[$iterm getNet] getITerms] {
+                if {[$sink isInputSignal]} {
+                    lappend sinks "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+                }
+            }
+        }
+        lappend hold_rows [format "%-12s %7.2f %7.2f %5.1f %8.2f  %s" [$inst getName] $x $y $distance [expr {$total * 1e6}] [join $sinks " "]]
+    }
     foreach ring $rings {
         if {$distance <= $ring} {
             dict set count $ring $kind [expr {[dict get $count $ring $kind] + 1}]
@@ -73,4 +87,8 @@ foreach ring $rings {
         puts [format "%-10s %-8s %8d %12.1f" "$ring um" $kind [dict get $count $ring $kind] [expr {$watts * 1e6}]]
     }
     puts [format "%-10s %-8s %8s %12.1f" "$ring um" all "" [expr {$sum * 1e6}]]
+}
+puts "hold buffers within [lindex $rings end] um: name, x and y (um), distance (um), power (uW), pins driven"
+foreach row [lsort $hold_rows] {
+    puts $row
 }
