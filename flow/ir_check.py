@@ -31,7 +31,7 @@ def main():
         drop = float(match.group(1))
         passed = drop <= args.limit_percent
         failed |= not passed
-        print(f"{'PASS' if passed else 'FAIL'}: {item['name']}: {drop:.2f}% against at most {args.limit_percent}% ({item['text']})")
+        print(f"{'PASS' if passed else 'FAIL'}: {item['name']}: {drop:.3f}% against at most {args.limit_percent}% ({item['text']})")
     print(f"ir check: {'FAIL' if failed else 'PASS'}")
     sys.exit(1 if failed else 0)
 
