@@ -306,10 +306,10 @@ spare-%:
 rev2-%:
 	@$(MAKE) --no-print-directory GRADE=hme_rev2 $*
 
-# Releases 1.0 to 1.3 rebuild bit for bit: the final DEFs of every variant
+# Releases 1.0 to 1.4 rebuild bit for bit: the final DEFs of every variant
 # and its recovery keep the SHA-256 that the release runs gave them.
 release-def:
-	sha256sum --check runs/release_1.0.sha256 runs/release_1.1.sha256 runs/release_1.2.sha256 runs/release_1.3.sha256
+	sha256sum --check runs/release_1.0.sha256 runs/release_1.1.sha256 runs/release_1.2.sha256 runs/release_1.3.sha256 runs/release_1.4.sha256
 
 # make signoff RECORD=--record writes the run's figures to runs/signoff.csv,
 # which later runs are held to. RELEASE=--release applies the release bars,
