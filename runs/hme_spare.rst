@@ -112,6 +112,6 @@ The spares cost 58 um2 of cells (0.6%), 651 placed cells with their ties and the
 What failed or is open
 ----------------------
 
-- The static drop on VSS is 2.511% (2.510% after recovery) at ``u_colst0``, where hme reads 2.507%, against the grade's own bar of hme's 2.51%. Sign-off's 3% passes. The spare layout has 35 more hold buffers around that macro than hme's. No fix was tried, and both rows stand in ``signoff/pending``.
+- The static drop on VSS is 2.511% (2.510% after recovery) at ``u_colst0``, where hme reads 2.507%, against the grade's own bar of hme's 2.51%. Sign-off's 3% passes. The release run of release 1.4 gave the same figures. ``make macro-neighbourhood`` and ``make spare-macro-neighbourhood`` on that run's build compare the standard cells around the macro by the layout tool's own power estimate at TT with its default activity (not sign-off's workload): within 5 um of ``u_colst0``, hme has 18 hold buffers drawing 18.2 uW and hme_spare 43 drawing 73.9 uW, of 1,382.8 and 1,458.0 uW for all the cells there, while the 12 spare cells within 10 um draw 1.4 uW. The difference is the hold chains of the five shared read-address nets ``raddr_in[0]`` to ``raddr_in[4]``: in hme their last stages stand about 17.5 um east of the macro, where the nets branch to ``u_colst1``, and draw 3.7 to 3.8 uW each; in hme_spare the last stages that drive ``u_colst0``, ``u_colst1`` and ``u_rhbuf1`` stand at ``u_colst0``'s pin face, 2.7 to 3.8 um from it, and draw 6.3 to 8.6 uW each. The spare cells themselves add almost nothing there; the hold repair placed those chains elsewhere on the changed placement. No fix was tried: the layout is released in release 1.4 as it is, and both rows stand in ``signoff/pending``.
 - The spare flops' late clock (up to 16 ps after the mean) is timed only while they are unused. A patch that uses one must time it.
 - One run was spoilt by two makes of this grade at different thread counts writing the same build folder, and its results were thrown away. A stage's hash includes the thread count, so they rebuilt each other's stages.

@@ -65,3 +65,14 @@ signoff_hme_spare_5f55702,sign-off (hme_spare run B: spare flops on leaf nets; r
 recovery_hme_spare_5f55702,recovery ECO sign-off (hme_spare_recovery; recorded),26.3,0.0,7.0,0,0,9316,56393,5f55702,hme_spare.rst,79.46
 metal_eco_hme_rev2,metal ECO (hme_rev2: 9 spares; 22 nets routed on M2 to M4 with 0 router violations),,,,,0,,,e42fcbe,hme_rev2.rst,
 signoff_hme_rev2_5f55702,sign-off (hme_rev2; frozen: 0 cells changed, 23 nets rerouted; recorded),26.3,0.0,7.0,0,0,9316,56393,5f55702,hme_rev2.rst,79.46
+release_b919cc7,sign-off (release 1.4; --release),34.5,0.0,6.9,0,0,11148,55742,b919cc7,release_1_4.rst,79.44
+recovery_release_b919cc7,recovery ECO sign-off (release 1.4; --release),25.7,0.0,6.9,0,0,11148,55742,b919cc7,release_1_4.rst,79.29
+release_hme_fast_b919cc7,sign-off (hme_fast; release 1.4; --release),58.8,0.0,5.3,0,0,11324,58293,b919cc7,release_1_4.rst,83.89
+recovery_release_hme_fast_b919cc7,recovery ECO sign-off (hme_fast; release 1.4; --release),25.8,0.0,5.3,0,0,11324,58293,b919cc7,release_1_4.rst,83.61
+release_hme_compact_b919cc7,sign-off (hme_compact; release 1.4; --release),55.1,0.0,5.5,0,0,11188,56480,b919cc7,release_1_4.rst,79.32
+recovery_release_hme_compact_b919cc7,recovery ECO sign-off (hme_compact; release 1.4; --release),25.9,0.0,6.4,0,0,11188,56480,b919cc7,release_1_4.rst,79.19
+release_hme_lp_b919cc7,sign-off (hme_lp; release 1.4; --release),43.3,0.0,6.5,0,0,10712,50860,b919cc7,release_1_4.rst,72.53
+recovery_release_hme_lp_b919cc7,recovery ECO sign-off (hme_lp; release 1.4; --release),25.3,0.0,6.7,0,0,10712,50860,b919cc7,release_1_4.rst,72.36
+release_hme_spare_b919cc7,sign-off (hme_spare; release 1.4; --release),36.9,0.0,7.0,0,0,11205,56393,b919cc7,release_1_4.rst,79.61
+recovery_release_hme_spare_b919cc7,recovery ECO sign-off (hme_spare; release 1.4; --release),26.3,0.0,7.0,0,0,11205,56393,b919cc7,release_1_4.rst,79.46
+release_hme_rev2_b919cc7,sign-off (hme_rev2; frozen: 0 cells changed, 23 nets rerouted; release 1.4; --release),26.3,0.0,7.0,0,0,11205,56393,b919cc7,release_1_4.rst,79.46
