@@ -1,6 +1,93 @@
 Laugharne-HME release notes
 ===========================
 
+Release 1.4
+-----------
+
+Release 1.4 is commit b919cc7. It adds ``hme_spare``, hme at revision 1 with 492 spare cells in 41 islands of its base layers, its leakage recovery ``hme_spare_recovery``, and ``hme_rev2``, revision 2 of the engine made in metal alone on that recovered base, with the metal ECO flow that made it. Revision 2 holds STATUS.BUSY at 1 while a CTU's event is on its way to CTUS and reads ID 0x484D0204. hme, hme_fast, hme_compact, hme_lp and their recoveries are those of release 1.3. On a clean checkout of that commit with an empty ``build/``, ``make signoff RELEASE=--release`` rebuilt the eight levels of release 1.3 with their released final DEFs and gave ``SIGNOFF PASS`` for all eleven levels under the release bars; 72 of its 75 parts passed, and the three that failed are the grade's own IR bar of 2.51% on hme_spare, its recovery and hme_rev2 (below). ``make handoff`` wrote the views of all six, and their load check passed at every corner. The run record of release 1.4 gives the reports, the figures and the checksums, and the run records of the spare base and of revision 2 their closure.
+
+Deliverables
+^^^^^^^^^^^^
+
+The deliverables of releases 1.0 to 1.3 stand unchanged, and these are added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deliverable
+     - Where
+   * - GDS, abstract LEF, routed netlist and DEF, SPEF, and a Liberty timing view for each of SS, TT and FF, of the recovered ``hme_spare`` and of ``hme_rev2``
+     - ``make handoff``, into ``build/handoff_hme_spare/`` and ``build/handoff_hme_rev2/``
+   * - Their constraints for each mode and corner
+     - ``constraints/handoff/hme_spare_*.sdc``, ``constraints/handoff/hme_rev2_*.sdc``
+   * - The list of every spare cell with its kind, place, clock, tie nets and pins, and for hme_rev2 the spares it used
+     - ``hme_spare_spares.csv`` and ``hme_rev2_spares.csv`` beside the views, and ``runs/hme_spare_spares.csv``
+   * - The spare-cell placement and its settings
+     - ``flow/spare_cells.tcl``, ``flow/spare_clocks.tcl``, ``flow/hme_spare/``
+   * - Revision 2's RTL and bench patches, and the metal patch on the spares
+     - ``eco/rev2_rtl.patch``, ``eco/rev2_bench.patch``, ``eco/rev2_metal.txt``
+   * - The metal ECO stage
+     - ``eco/metal_patch.tcl``, ``flow/eco_route.tcl``, ``flow/eco_splice.py``, ``eco/metal_final.tcl`` (``make rev2-final``)
+   * - Sign-off configurations, hme_rev2's with its [frozen] table and the fault without the OR
+     - ``signoff/hme_spare.toml``, ``signoff/hme_spare_recovery.toml``, ``signoff/hme_rev2.toml``
+
+Figures
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - hme_spare
+     - After recovery
+     - hme_rev2
+     - hme (release 1.0)
+   * - Setup, SS func and shift
+     - +36.9 ps, +1,979 ps
+     - +26.3 ps, +1,965 ps
+     - +26.3 ps, +1,965 ps
+     - +34.5 ps, +1,908 ps
+   * - Hold, FF (worst, and at the register-file inputs)
+     - +7.0 ps, +33.7 ps
+     - +7.0 ps, +33.7 ps
+     - +7.0 ps, +33.7 ps
+     - +6.9 ps, +29.7 ps
+   * - Power at TT with the workload
+     - 79.61 mW
+     - 79.46 mW
+     - 79.46 mW
+     - 79.44 mW
+   * - Static IR drop, worst rail
+     - 2.511%
+     - 2.510%
+     - 2.510%
+     - 2.507%
+   * - Cells placed; cell area
+     - 56,393; 9,316 um2
+     - the same
+     - the same
+     - 55,742; 9,258 um2
+   * - Vt mix (SLVT, RVT)
+     - 2.9%, 90.1%
+     - 1.2%, 94.2%
+     - 1.2%, 94.2%
+     - 1.2%, 94.3% after recovery
+   * - Frozen check against hme_spare_recovery
+     - 
+     - 
+     - 0 cells added, removed, moved or resized; 23 nets rerouted, the patch's 23
+     - 
+
+Known limits
+^^^^^^^^^^^^
+
+- The static drop of hme_spare, its recovery and hme_rev2 is 2.510 to 2.511% on VSS at ``u_colst0``, over the grade's own bar of hme's 2.51% by up to 0.001 points, while sign-off's 3% passes, so the chip's share of the 3% per rail above these levels is 0.489% rather than the 0.49% of hme. The hold chains of the shared read-address nets stand at that macro's pin face in the spare layout (the spare base's run record). It stands in ``signoff/pending``, and no fix was tried.
+- 168 of the 55,901 standard cells lie more than 25 um from a spare island, all between the macros of the north band.
+- Some spare flops hang far from their leaf buffer and are clocked up to 16 ps after the mean arrival at SS, which sets the spare base's clock skew of 23.5 ps and its slowest clock pin of 54.6 ps. A patch that uses one must time it.
+- The metal ECO routes every net that it touches again as a whole, so a patch may tap only nets that the base routes on M1 to M4.
+- At revision 2 one snapshot at the start of a core reset can show BUSY at 1 with CORE_READY at 0 (review finding R44). The interface page states it, and the bench does not test it.
+- The release 1.0 items stand for every variant.
+
 Release 1.3
 -----------
 
