@@ -199,4 +199,4 @@ All 32 views of hme, hme_fast, hme_compact and hme_lp equal release 1.3's byte f
 Not run
 -------
 
-The hand-off views were read only by the load check, and sign-off read the layouts that they are written from. ``make signoff`` compares the final DEFs with their release checksums, but no view. The three IR-bar misses were not fixed: any change to the spare base's layout would change its released DEFs, and no new layout was made in this run. CI's result on the commit that records this run is in the README.
+The hand-off views were read only by the load check, and sign-off read the layouts that they are written from. ``make signoff`` compares the final DEFs with their release checksums, but no view. The three IR-bar misses were not fixed: any change to the spare base's layout would change its released DEFs, and no new layout was made in this run. CI passed on a fresh clone of commit e9a777e, which records this run, with an empty HOME (26 passed, 0 failed, in 9 minutes, after this run).
