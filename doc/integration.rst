@@ -480,5 +480,5 @@ For all variants:
 - The IR drop was judged with every M9 strap fed, as said above.
 - The register-file paths, power and IR rest on typical-only views.
 - The DRC deck ran on the sign-off command's sample of the die's windows, not on all of them.
-- The timing views cannot carry the bounds between ``clk`` and ``hclk``, which are set with ``-to`` and ``-through`` exceptions, so an input that crosses into the other clock's domain (``hresetn`` into its synchronizer, for one) is checked tighter in the views than in the block.
+- The timing views are written without the bounds between ``clk`` and ``hclk``, which the model cannot carry. No port path crosses between the clocks in mode func, so no port arc depends on them.
 - Chip-level checks (abutment with the hash-table manager, the chip grid's drop and the clock tree's balance) are the integrator's.

@@ -106,7 +106,7 @@ All wide ports are on the south edge, in the hash-table manager's bit order. The
      - clk, hclk
      - Chain outputs
 
-Every stream is a valid/ready handshake: a beat moves in a cycle where both are high. Once the engine raises a valid, it keeps the valid and the data unchanged until the beat is taken. The engine never makes a ready depend on the same cycle's valid of that port. Every output stream can carry one beat per cycle.
+Every stream is a valid/ready handshake: a beat moves in a cycle where both are high. Once the engine raises a valid, it keeps the valid and the data unchanged until the beat is taken. The window source and the manager must likewise hold a raised valid and its data until the beat is taken. The engine never makes a ready depend on the same cycle's valid of that port. Every output stream can carry one beat per cycle.
 
 Hash definitions
 ----------------
@@ -220,7 +220,7 @@ The manager answers every request with one or more beats, in request order, the 
    * - 63:55
      - ignored
 
-The engine keeps a table of outstanding requests, oldest first, each with its identifier and its check. A request becomes outstanding when it is taken on the request port. Each accepted beat is handled against the oldest outstanding request O, as follows. R is the beat's identifier and d = (R - O) mod 512.
+The engine keeps a table of outstanding requests, oldest first, each with its identifier and its check. A request is outstanding from the cycle after it is taken, so a beat accepted in the same cycle is not handled against it. Each accepted beat is handled against the oldest outstanding request O, as follows. R is the beat's identifier and d = (R - O) mod 512.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +284,7 @@ For example, a vector promoted to 32x32 in quadrant 0, and found in three quads 
    * - 63:41
      - 0
 
-The entries of one CTU leave together, and CTUs leave in order. The order of entries within a CTU is free, except that the last one is marked. A CTU with no match sends one entry with last = 1, empty = 1, its CTU tag, and every other field 0. With every ready high and every request answered within L cycles, the marked entry of a CTU leaves within 1,024 + L cycles after its last window beat is accepted.
+The entries of one CTU leave together, and CTUs leave in order. The order of entries within a CTU is free, except that the last one is marked. A CTU with no match sends one entry with last = 1, empty = 1, its CTU tag, and every other field 0. With every ready high and every request answered within L cycles (L counted from the cycle in which a request is taken to the cycle in which its last beat is accepted), the marked entry of a CTU leaves within 1,024 + L cycles after its last window beat is accepted.
 
 Candidate slots
 ^^^^^^^^^^^^^^^
@@ -371,11 +371,11 @@ The rule needs CORE_READY at 1. During a core reset, and after a fabric reset un
 AHB-Lite access
 ^^^^^^^^^^^^^^^
 
-A transfer is taken in a cycle where ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. A word transfer (``ahb_hsize`` = 2) to an aligned address in 0x000 to 0x024 completes with no wait state and an OKAY response. A write to CTRL or ERR takes ``ahb_hwdata`` in the data phase. A read returns the register's value in the data phase, so a read right after a write to the same register returns the written value. A write to a read-only register, an address above 0x024, a misaligned address or any other size gets the two-cycle ERROR response (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high) and changes nothing. IDLE and BUSY transfers get a zero-wait OKAY. ``ahb_hrdata`` is 0 except in the data phase of a read that completes with OKAY.
+A transfer is taken in a cycle where ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. A word transfer (``ahb_hsize`` = 2) to an aligned address in 0x000 to 0x024 completes with no wait state and an OKAY response. A write to CTRL or ERR takes ``ahb_hwdata`` in the data phase. A read returns the register's value in the data phase, so a read right after a write to the same register returns the written value. A write to a read-only register, and any transfer to an address above 0x024, to a misaligned address or of another size, gets the two-cycle ERROR response (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high) and changes nothing. IDLE and BUSY transfers get a zero-wait OKAY. ``ahb_hrdata`` is 0 except in the data phase of a read that completes with OKAY.
 
 A write to ERR clears the bits written as 1. A bit that is raised in the same cycle stays set.
 
-A write to CTRL is sent to the core at once if no control transfer is in flight, and after it completes otherwise, so the core always ends up with the latest value. STATUS.PENDING is 1 from the cycle after the write until the core has taken the value. The core applies ENABLE before beat 0 of the next window and FILTER and LOOKUP to the CTU of that window; a CTU in progress runs to its end as it began.
+A write to CTRL is sent to the core at once if no control transfer is in flight, and after it completes otherwise, so the core always ends up with the latest value. STATUS.PENDING is 1 from the cycle after the write until the core has taken the value. The core holds a written value, and PENDING reads 0, within 15 ``hclk`` cycles after the write's data phase, also when a control transfer is already in flight. The core applies ENABLE before beat 0 of the next window and FILTER and LOOKUP to the CTU of that window; a CTU in progress runs to its end as it began.
 
 Resets
 ------
@@ -385,7 +385,7 @@ While the core is in reset, ``win_ready``, ``rsp_ready``, ``ins_valid``, ``req_v
 Core reset alone
 ^^^^^^^^^^^^^^^^
 
-All CTU work is dropped: the window being received, the staging, every step in the pipeline, unsent insert, request and match beats, the outstanding requests and both candidate slots. The CTU tag restarts at 0 and the counters are cleared. The registers and the AHB-Lite port keep working, and ERR keeps what it has. An error raised in the core less than one status round (about 8 ``hclk`` cycles) before the reset may not reach ERR. After the reset, the fabric side sends the current CTRL value again without any write, and ``win_ready`` stays low until the core holds it (STATUS.CORE_READY). This holds however short the reset is, even when no ``hclk`` edge falls within it. The hash-table manager drops its outstanding work, as stated under Lookup responses.
+All CTU work is dropped: the window being received, the staging, every step in the pipeline, unsent insert, request and match beats, the outstanding requests and both candidate slots. The CTU tag restarts at 0 and the counters are cleared. The registers and the AHB-Lite port keep working, and ERR keeps what it has. An error raised in the core less than one status round (about 8 ``hclk`` cycles) before the reset may not reach ERR. After the reset, the fabric side sends the current CTRL value again without any write, and ``win_ready`` stays low until the core holds it (STATUS.CORE_READY). The core holds CTRL within 11 ``hclk`` cycles after it leaves reset. This holds however short the reset is, even when no ``hclk`` edge falls within it. The hash-table manager drops its outstanding work, as stated under Lookup responses.
 
 The match port can still hand over a marked entry at any of the first four ``clk`` edges after ``rst_n`` falls, before the core enters reset. A CTU that finishes there is not kept in the counters at either revision. If its marked entry is taken at the first or second edge, CTUS counts it and a snapshot can show it before the reset clears the count. If it is taken at the third or fourth edge, it is never counted. CTUs count from the release of the core reset, so software that resets the core in mid-traffic must not rely on the count of a CTU that finished within those four edges.
 

@@ -428,6 +428,6 @@ Known limits
 - The IR drop was judged with the supply fed at every M9 strap, since no bump plan was given, so it is optimistic. The integration notes say what the chip's grid must hold.
 - The register files have only a typical timing view. Their paths, and the power and IR figures, are estimates.
 - The DRC deck ran on the sign-off command's sample of 47 of the die's 231 windows.
-- The timing views cannot carry the bounds between ``clk`` and ``hclk``, so ``hresetn`` into its synchronizer is checked tighter in the views than in the block.
+- The timing views are written without the bounds between ``clk`` and ``hclk``, which the model cannot carry. No port path crosses between the clocks in mode func, so no port arc depends on them.
 - Four mutants survive the testbench, and the verification page lists what the testbench does not check.
 - The RTL check pairs every register but the extension's ``equal`` and ``present`` arrays, whose next states rest on random runs.

@@ -199,6 +199,8 @@ Clock crossings
 
 Control crosses from ``hclk`` to ``clk`` by a four-phase handshake with a held bus. The fabric side loads the bus only when its request and the synchronized acknowledge are both low, raises the request, and drops it when the acknowledge arrives. The core captures the bus when the synchronized request rises, sets ``cfg_valid`` and raises the acknowledge. A core reset clears ``cfg_valid``; its inverse, "control needed", is synchronized into ``hclk``, and the fabric side starts a fresh transfer whenever it is idle and the core needs control. So a core reset too short for any ``hclk`` edge to see is still followed by a resend. A fabric reset drops the request and marks the reset value of CTRL for sending once the handshake is idle.
 
+A synchronizer passes a level in two or three edges of its clock, so the core captures the bus and raises the acknowledge at most four ``clk`` cycles (3.6 ns) after the request rises. The request is then high for at most five ``hclk`` cycles, and the next transfer can start at most ten ``hclk`` cycles after the last one started. A CTRL write starts its transfer two ``hclk`` cycles after its data phase when the handshake is idle, and otherwise waits for the transfer in flight, so the core holds the value within 12 ``hclk`` cycles and STATUS.PENDING reads 0 within 15. After a core reset, the worst case is a capture in the last cycle of the reset, which the reset discards. The next transfer starts at most ten ``hclk`` cycles after that one, so the core holds CTRL within 11 ``hclk`` cycles after it leaves reset.
+
 Status, errors and counters come back by a second four-phase handshake that runs continuously. Each time the core sees the request rise it copies the counters and status into a held bus and moves its sticky error bits into it, clearing them there. The fabric side copies the bus when the acknowledge arrives and ORs the error bits into ERR. One round takes about four cycles of each clock.
 
 Every crossing path is bounded in the constraints by a maximum delay of one destination period, and every synchronizer has two stages.
