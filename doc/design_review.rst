@@ -90,8 +90,8 @@ The plan was reviewed against the requirements before any design work, again lat
    * - R16
      - A response without its last mark, followed by flat CTUs, deadlocks the engine, because no later beat ever retires the request.
      - serious
-     - The oldest request is retired with ``ERR.TIMEOUT`` after 4,096 cycles with no accepted beat.
-     - ``timeout``
+     - The oldest request is retired with ``ERR.TIMEOUT`` 4,096 cycles after it became the oldest, and only a retirement starts the count again, so beats that retire nothing cannot hold it.
+     - ``timeout``, ``keepalive``
    * - R17
      - The outline script sizes the faster grade's die from its own netlist. A netlist 1% larger than hme's needs a core 99.36 um high, and the die becomes 203.04 x 101.52 um (20,613 um2), over the 20,395 um2 goal, with the south pins moved about 1 um at the east end.
      - serious

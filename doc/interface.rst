@@ -238,7 +238,9 @@ The engine keeps a table of outstanding requests, oldest first, each with its id
    * - d in 256..511 (behind)
      - The beat is dropped and ``ERR.STALE`` is set.
 
-A beat with cand = 0 and last = 0 for O changes nothing. When requests are outstanding and no beat is accepted for 4,096 consecutive cycles, the oldest is retired with what it has and ``ERR.TIMEOUT`` is set; the count starts again for the next. So every CTU completes, whatever the manager sends.
+A beat with cand = 0 and last = 0 for O changes nothing.
+
+A timeout bounds how long a request can stay the oldest. A request becomes the oldest in the later of two cycles: the second after the one in which it is taken, and the one after the request ahead of it is retired. A beat retires a request two cycles after it is accepted, and later only while a skip is being handled. Counting the cycle in which O becomes the oldest as cycle 0, a beat accepted up to cycle 4,094 is handled against O. If none of them retires O, O is retired in cycle 4,096 with what it has and ``ERR.TIMEOUT`` is set, so a beat accepted from cycle 4,095 on is too late for O. Only a retirement starts the count again, whatever other beats arrive. For example, the last beat of a request taken in cycle t with nothing ahead of it is in time up to cycle t + 4,096. A request whose last beat is accepted within 4,096 cycles after the cycle in which it is taken never times out, and every CTU completes, whatever the manager sends.
 
 At most 32 requests are outstanding. ``rsp_ready`` is low in core reset and may be low for one cycle for each request retired by a skip; otherwise it is high. A response beat never has to wait for a match-stream stall.
 
@@ -380,7 +382,7 @@ A write to CTRL is sent to the core at once if no control transfer is in flight,
 Resets
 ------
 
-While the core is in reset, ``win_ready``, ``rsp_ready``, ``ins_valid``, ``req_valid`` and ``mat_valid`` are low. Counted from ``rst_n``, they are low from the fifth ``clk`` edge after it falls, and a beat offered before then may still be taken and then lost. While ``hresetn`` is low no transfer is taken, and from the first ``hclk`` edge of the reset ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
+While the core is in reset, ``win_ready``, ``rsp_ready``, ``ins_valid``, ``req_valid`` and ``mat_valid`` are low. Counted from ``rst_n``, they are low at every ``clk`` edge from the fifth after it falls to the fourth after it rises, and a beat offered at the first four edges after the fall may still be taken and then lost. While ``hresetn`` is low no transfer is taken, and from the first ``hclk`` edge of the reset ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
 
 Core reset alone
 ^^^^^^^^^^^^^^^^
@@ -392,7 +394,7 @@ The match port can still hand over a marked entry at any of the first four ``clk
 Fabric reset alone
 ^^^^^^^^^^^^^^^^^^
 
-The registers return to their reset values, ERR and the counter copies read 0 until the next refresh, and the reset value of CTRL (ENABLE = 0) is sent to the core. The CTU in progress completes with the control it began with, and no new window is taken until ENABLE is written to 1. A transfer in the first ``hclk`` cycle after ``hresetn`` rises is taken. An error that the core raises while ``hresetn`` is low, from the first ``hclk`` edge of the reset on, still reaches ERR within 64 ``hclk`` cycles after ``hresetn`` rises.
+The registers return to their reset values, ERR and the counter copies read 0 until the next refresh, and the reset value of CTRL (ENABLE = 0) is sent to the core. The CTU in progress completes with the control it began with. From the sixth ``clk`` edge after the first ``hclk`` edge of the reset, no new window is taken until ENABLE is written to 1, however long ``hresetn`` stays low. A transfer in the first ``hclk`` cycle after ``hresetn`` rises is taken. An error that the core raises while ``hresetn`` is low, from the first ``hclk`` edge of the reset on, still reaches ERR within 64 ``hclk`` cycles after ``hresetn`` rises.
 
 Where requests meet
 -------------------

@@ -192,12 +192,12 @@ Resets
 
 Only control state has a reset: valid bits, counters, tags, state machines, configuration and status. Data registers (samples, the hash pipeline, SRAM read data, skid-buffer data, the outstanding checks) have none. Each reset costs a gate in front of an ASAP7 scan flop, which has no reset pin, and resetting the data registers as well would add 8,000 to 11,000 cells.
 
-``rst_n`` is sampled through a two-flop synchronizer and a two-stage registered tree, and the result, ``core_rst``, is a synchronous reset. ``hresetn`` is used directly as the fabric side's synchronous reset. A reset of either domain alone is supported, as the interface page states.
+``rst_n`` is sampled through a two-flop synchronizer and a two-stage registered tree, and the result, ``core_rst``, is a synchronous reset. ``hresetn`` is used directly as the fabric side's synchronous reset. The five stream handshake outputs (``win_ready``, ``rsp_ready``, ``ins_valid``, ``req_valid`` and ``mat_valid``) are gated with ``core_rst``, so they are low from the edge at which the registers take the reset, and at the one before it. A reset of either domain alone is supported, as the interface page states.
 
 Clock crossings
 ---------------
 
-Control crosses from ``hclk`` to ``clk`` by a four-phase handshake with a held bus. The fabric side loads the bus only when its request and the synchronized acknowledge are both low, raises the request, and drops it when the acknowledge arrives. The core captures the bus when the synchronized request rises, sets ``cfg_valid`` and raises the acknowledge. A core reset clears ``cfg_valid``; its inverse, "control needed", is synchronized into ``hclk``, and the fabric side starts a fresh transfer whenever it is idle and the core needs control. So a core reset too short for any ``hclk`` edge to see is still followed by a resend. A fabric reset drops the request and marks the reset value of CTRL for sending once the handshake is idle.
+Control crosses from ``hclk`` to ``clk`` by a four-phase handshake with a held bus. The fabric side loads the bus only when its request and the synchronized acknowledge are both low, raises the request, and drops it when the acknowledge arrives. The core captures the bus when the synchronized request rises, sets ``cfg_valid`` and raises the acknowledge. A core reset clears ``cfg_valid``; its inverse, "control needed", is synchronized into ``hclk``, and the fabric side starts a fresh transfer whenever it is idle and the core needs control. So a core reset too short for any ``hclk`` edge to see is still followed by a resend. A fabric reset drops the request and marks the reset value of CTRL for sending once the handshake is idle. That transfer can only start after ``hresetn`` rises, so the core also clears ``cfg_enable`` when the synchronized flush arrives and keeps it clear until the next capture. A reset of any length then stops new windows within six ``clk`` edges of its first ``hclk`` edge, and the CTU in progress keeps the FILTER and LOOKUP that the window input took at its beat 0.
 
 A synchronizer passes a level in two or three edges of its clock, so the core captures the bus and raises the acknowledge at most four ``clk`` cycles (3.6 ns) after the request rises. The request is then high for at most five ``hclk`` cycles, and the next transfer can start at most ten ``hclk`` cycles after the last one started. A CTRL write starts its transfer two ``hclk`` cycles after its data phase when the handshake is idle, and otherwise waits for the transfer in flight, so the core holds the value within 12 ``hclk`` cycles and STATUS.PENDING reads 0 within 15. After a core reset, the worst case is a capture in the last cycle of the reset, which the reset discards. The next transfer starts at most ten ``hclk`` cycles after that one, so the core holds CTRL within 11 ``hclk`` cycles after it leaves reset.
 
@@ -242,7 +242,7 @@ The row-hash buffer and the column state run on the column hash's gated clock, w
 Lookup and extension
 --------------------
 
-The request queue holds 32 requests, and ``lk_room`` stays high while at most 16 are used. A request leaves the queue only while fewer than 32 requests are outstanding. A request enters the outstanding table one cycle after it is taken, and each response beat carries the count of requests taken before it, so a request taken while a beat waits behind a skip is not outstanding for that beat. After a skip the handled beat stays in place, and up to two following beats wait in a hold pair while ``rsp_ready`` is low for one cycle. The silence count for the timeout restarts on every accepted beat and runs only while a request is outstanding.
+The request queue holds 32 requests, and ``lk_room`` stays high while at most 16 are used. A request leaves the queue only while fewer than 32 requests are outstanding. A request enters the outstanding table one cycle after it is taken, and each response beat carries the count of requests taken before it, so a request taken while a beat waits behind a skip is not outstanding for that beat. After a skip the handled beat stays in place, and up to two following beats wait in a hold pair while ``rsp_ready`` is low for one cycle. The timeout count runs only while a request is outstanding and restarts only when a request is retired, whether by its last beat, a skip or the timeout itself, so beats that retire nothing cannot hold the oldest request. It stops at 4,096, and the oldest request is then retired unless the beat handled in that cycle retires it.
 
 Candidate writes and count updates are registered one cycle after the keep decision, and ``ext_ready`` is registered too, so the extension always reads after the last write. Every candidate counts towards the limit of four, kept or not. The extension takes CTUs in order, reading a quad's candidate slots only up to the largest count among its four blocks. Within a CTU it sends each quad's 8x8 entries, then the quadrant's 16x16 entries, and last the 32x32 and 64x64 entries. A CTU with no candidate takes about 120 cycles from ``ext_ready`` to its marked entry, a typical one 130 to 270, and one with all 256 candidate slots full about 440, all well inside the 1,152 cycles of a CTU.
 

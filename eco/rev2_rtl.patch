@@ -1,6 +1,6 @@
 --- a/rtl/hme_cdc.sv
 +++ b/rtl/hme_cdc.sv
-@@ -268,7 +268,9 @@
+@@ -282,7 +282,9 @@
      if (status_capture) begin
        err_bus <= err_sticky;
        ready_bus <= cfg_valid;

@@ -74,6 +74,7 @@ module hme_cdc (
   logic        control_ack;
   logic        control_capture;
   logic        control_needed;
+  logic        fabric_flushed;
   logic        enable_held;
   logic        filter_held;
   logic        lookup_held;
@@ -213,8 +214,21 @@ module hme_cdc (
     end
   end
 
+  // A fabric reset drops ENABLE in the core as soon as its flush arrives,
+  // however long the reset lasts, since the reset value of CTRL can only be
+  // sent after it. The CTU in progress keeps the control that it took.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      fabric_flushed <= 1'b0;
+    end else if (flush_core) begin
+      fabric_flushed <= 1'b1;
+    end else if (control_capture) begin
+      fabric_flushed <= 1'b0;
+    end
+  end
+
   assign cfg_valid = !control_needed;
-  assign cfg_enable = enable_held & cfg_valid;
+  assign cfg_enable = enable_held & cfg_valid & !fabric_flushed;
   assign cfg_filter = filter_held & cfg_valid;
   assign cfg_lookup = lookup_held & cfg_valid;
 

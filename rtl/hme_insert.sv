@@ -35,6 +35,7 @@ module hme_insert (
   logic [31:0]  hash;
   logic         push;
   logic         pop;
+  logic         out_valid;
   logic         out_free;
   logic         skid_valid;
   logic [191:0] skid_data;
@@ -60,19 +61,22 @@ module hme_insert (
   end
 
   // Skid buffer
+  // ins_valid is held low through a core reset, including the cycle before
+  // the registers take it.
+  assign ins_valid = out_valid & !core_rst;
   assign push = advance & (|keep);
   assign pop = ins_valid & ins_ready;
-  assign out_free = ~ins_valid | ins_ready;
+  assign out_free = ~out_valid | ins_ready;
   assign skid_next = out_free ? (skid_valid & push) : (skid_valid | push);
   assign ins_room = ~skid_next;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      ins_valid <= 1'b0;
+      out_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
       if (out_free) begin
-        ins_valid <= skid_valid | push;
+        out_valid <= skid_valid | push;
       end
       skid_valid <= skid_next;
     end

@@ -132,7 +132,8 @@ module hme_lookup (
   logic [2:0]  seen_count;
   logic [2:0]  kept_count;
   logic [27:0] kept_vector [3];
-  logic [11:0] silence;
+  logic [12:0] silence;
+  logic        expired;
   logic        timeout;
 
   // Candidate writes and counts
@@ -400,16 +401,19 @@ module hme_lookup (
   end
 
   // Timeout
-  // The silence count restarts on each accepted beat, seen one cycle later in
-  // the port register. A beat is retired long before 4,096 cycles pass, so
-  // the handled beat and a timeout never meet.
-  assign timeout = !table_empty & !beat_valid & (silence == 12'hFFF);
+  // The count runs while the oldest request stays the oldest and restarts
+  // only when a request is retired, so no stream of beats that retire
+  // nothing can hold a request for ever. It stops at 4,096. A beat that
+  // retires the oldest in that cycle wins over the timeout, since it was
+  // accepted in time.
+  assign expired = !table_empty & silence[12];
+  assign timeout = expired & !(at_head & beat_last) & !ahead;
 
   always_ff @(posedge clk) begin
-    if (core_rst | beat_valid | table_empty) begin
-      silence <= 12'd0;
+    if (core_rst | retire | table_empty) begin
+      silence <= 13'd0;
     end else begin
-      silence <= silence + 12'd1;
+      silence <= silence + {12'd0, !silence[12]};
     end
   end
 

@@ -48,6 +48,7 @@ module hme_win_in (
   logic                 full_next;
   logic                 start_next;
   logic                 ready_next;
+  logic                 ready_held;
   logic                 fill_clk;
   logic                 stage_clk;
   logic [2303:0]        fill;
@@ -55,6 +56,7 @@ module hme_win_in (
   logic [575:0]         above_source;
   logic [575:0]         above_row;
 
+  assign win_ready = ready_held & !core_rst;
   assign accept = win_valid & win_ready;
   assign last_column = beat_column == 4'd8;
   assign last_of_group = last_column & (beat_row == 2'd3);
@@ -108,8 +110,9 @@ module hme_win_in (
   end
 
   // Ready
-  // win_ready is a port register, so it is computed a cycle ahead from the
-  // state that the current cycle leaves. A new window also needs its
+  // The ready register is computed a cycle ahead from the state that the
+  // current cycle leaves, and the core reset holds win_ready low from the
+  // cycle before the registers take it. A new window also needs its
   // candidate slot free, and window_tag already names that window here.
   assign full_next = (group_full & ~stage_load) | (accept & last_of_group);
   assign start_next = accept ? last_of_window : window_start;
@@ -118,10 +121,10 @@ module hme_win_in (
   always_ff @(posedge clk) begin
     if (core_rst) begin
       group_full <= 1'b0;
-      win_ready <= 1'b0;
+      ready_held <= 1'b0;
     end else begin
       group_full <= full_next;
-      win_ready <= ready_next;
+      ready_held <= ready_next;
     end
   end
 

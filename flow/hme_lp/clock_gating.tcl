@@ -18,7 +18,7 @@ set clock_gating_setup_margin 100
 # buffers and the insert skid entry, which ins_ready, req_ready and
 # mat_ready load.
 set clock_gate_except {
-    u_ins.ins_data u_ins.ins_valid u_ins.skid_data u_ins.skid_valid
+    u_ins.ins_data u_ins.out_valid u_ins.skid_data u_ins.skid_valid
     u_lookup.out_entry u_lookup.out_valid u_lookup.skid_valid
     u_extend.out_entry u_extend.out_valid u_extend.skid_valid
 }
