@@ -42,7 +42,10 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=ahb",
-      "+test=frame"
+      "+test=frame",
+      "+test=keepalive",
+      "+test=reset_edge",
+      "+test=fabric_hold"
     ]
   },
   "spec": "doc/spec.rst",

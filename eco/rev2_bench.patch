@@ -27,24 +27,24 @@
      $display("end of test %s at clk cycle %0d", test_name, cycle);
      if (errors == 0) begin
        $display("BENCH PASS");
-@@ -599,6 +603,7 @@
-   bit backpressure;
+@@ -600,6 +604,7 @@
    bit bursty_responses;
    bit ins_stalled;
+   bit req_stalled;
 +  bit marked_held;
    longint mat_low_until;
    int rsp_first_hold;
  
-@@ -741,7 +746,7 @@
+@@ -742,7 +747,7 @@
      // Readies
      ins_ready = readies_on && !ins_stalled && (!backpressure || draw_pattern(0));
-     req_ready = readies_on && (!backpressure || draw_pattern(1));
+     req_ready = readies_on && !req_stalled && (!backpressure || draw_pattern(1));
 -    mat_ready = readies_on && cycle >= mat_low_until && (!backpressure || draw_pattern(2));
 +    mat_ready = readies_on && cycle >= mat_low_until && !(marked_held && mat_valid && mat_data[39]) && (!backpressure || draw_pattern(2));
    end
  
    // Handshakes and checks on the rising edge of clk
-@@ -983,6 +988,107 @@
+@@ -1075,6 +1080,107 @@
      end
    end
  
@@ -152,7 +152,7 @@
    // AHB-Lite manager
    semaphore ahb_lock = new(1);
  
-@@ -1460,8 +1566,13 @@
+@@ -1552,8 +1658,13 @@
      names = '{"CTUS", "INSERTS", "FLATS", "REQUESTS", "VERIFIED", "MATCHES"};
  
      // Quiet spell: nothing further may leave, and the register copies
@@ -167,7 +167,7 @@
      for (int index = 0; index < 6; index++) begin
        ahb_read(ADDR_CTUS + 12'(4 * index), value);
        if (value != expect_counter[index][31:0]) begin
-@@ -1474,10 +1585,6 @@
+@@ -1566,10 +1677,6 @@
          fail($sformatf("%s: ERR reads %h, expected %h", what, value, expect_err));
        end
      end
@@ -178,7 +178,7 @@
    endtask
  
    task automatic clear_err();
-@@ -1897,6 +2004,117 @@
+@@ -1989,6 +2096,117 @@
        transfer, last_offset, 2 * (last_offset + 1), settle, last_offset + 1, errors - errors_before);
    endtask
  
@@ -296,7 +296,7 @@
    task automatic test_fabric_reset();
      logic [31:0] value;
      int held_ctu;
-@@ -1956,6 +2174,9 @@
+@@ -2048,6 +2266,9 @@
  
      sweep_control_resets();
      check_registers("fabric resets over a control transfer", 1'b1);
@@ -306,10 +306,10 @@
    endtask
  
    task automatic test_ahb();
-@@ -2134,6 +2355,20 @@
-     backpressure = 1'b0;
-     bursty_responses = 1'b0;
-     ins_stalled = 1'b0;
+@@ -2595,6 +2816,20 @@
+     edge_watch = 1'b0;
+     edge_episode = 1'b0;
+     hold_watch = 1'b0;
 +    marked_held = 1'b0;
 +    core_out_of_reset = 0;
 +    core_epoch = 0;
