@@ -280,7 +280,7 @@ endef
 
 # Whole sign-off from a clean checkout, then the project's own checks, for
 # every variant. It runs outside CI, one at a time on this machine.
-SIGNOFF_PARTS := release-def signoff-run critical-paths scan-sim xcheck clock-report check-floorplan vt-mix \
+SIGNOFF_PARTS := signoff-run critical-paths scan-sim xcheck clock-report check-floorplan vt-mix \
 	recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix
 FAST_PARTS := $(addprefix fast-,signoff-run critical-paths scan-sim xcheck clock-report check-floorplan vt-mix ir-check \
 	recovery-run recovery-scan-sim recovery-clock-report recovery-vt-mix recovery-ir-check)
@@ -307,7 +307,9 @@ rev2-%:
 	@$(MAKE) --no-print-directory GRADE=hme_rev2 $*
 
 # Releases 1.0 to 1.4 rebuild bit for bit: the final DEFs of every variant
-# and its recovery keep the SHA-256 that the release runs gave them.
+# and its recovery keep the SHA-256 that the release runs gave them. Run it
+# on a checkout of commit 3b28f94 (release 1.4 and its records), since the
+# RTL has changed since then and make signoff no longer runs it.
 release-def:
 	sha256sum --check runs/release_1.0.sha256 runs/release_1.1.sha256 runs/release_1.2.sha256 runs/release_1.3.sha256 runs/release_1.4.sha256
 
