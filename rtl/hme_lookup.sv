@@ -376,7 +376,7 @@ module hme_lookup (
 
   // Retirement
   assign skip = ahead;
-  assign retire = (at_head & beat_last) | ahead | timeout;
+  assign retire = (at_head & beat_last) | ahead | expired;
 
   always_ff @(posedge clk) begin
     if (core_rst | retire) begin
@@ -404,8 +404,9 @@ module hme_lookup (
   // The count runs while the oldest request stays the oldest and restarts
   // only when a request is retired, so no stream of beats that retire
   // nothing can hold a request for ever. It stops at 4,096. A beat that
-  // retires the oldest in that cycle wins over the timeout, since it was
-  // accepted in time.
+  // retires the oldest in that cycle was accepted in time, so it takes the
+  // error flag from the timeout. Retirement itself takes the register-fed
+  // expiry alone, which keeps the late beat compare off its path.
   assign expired = !table_empty & silence[12];
   assign timeout = expired & !(at_head & beat_last) & !ahead;
 
