@@ -7,39 +7,45 @@ source $::env(FLOW_DIR)/modes.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Register-file pin edges
+# The pins are 24 nm squares on M4 at the macro's edge, and the macro's own
+# supply stripes on M4 start 48 nm inside it. A via dropped onto a pin from
+# the M5 track just inside the edge puts its M4 enclosure within spacing of
+# those stripes, which the router then cannot clear. An M5 obstruction 60 nm
+# wide along each pin edge keeps that track free during the route, so every
+# pin is left on M4 toward the channel. The obstructions are removed again
+# before the database is written.
+set block [ord::get_db_block]
+set m5 [[$block getTech] findLayer M5]
+set obstructions {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set pin_x {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL"} {
+            set pin_x [[$iterm getBBox] xMin]
+            break
+        }
+    }
+    if {$pin_x == [$box xMin]} {
+        set x1 [$box xMin]
+        set x2 [expr {$x1 + 60}]
+    } else {
+        set x2 [$box xMax]
+        set x1 [expr {$x2 - 60}]
+    }
+    lappend obstructions [odb::dbObstruction_create $block $m5 $x1 [$box yMin] $x2 [$box yMax]]
+}
+puts "route: M5 kept free along [llength $obstructions] register-file pin edges"
+
 set report $::env(BUILD_DIR)/10_route_drc.rpt
 detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
-# Violations left by the router
-# The router can leave a short where a net leaves a register file's corner
-# pin beside the macro's own VSS shape, and its later rounds only move the
-# fault around. Such a net is routed again on its own, with every other wire
-# in place, and the stage stops if anything is still left.
-proc faulty_nets {report} {
-    set names {}
-    set file [open $report]
-    while {[gets $file line] >= 0} {
-        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-            if {$name ni {VDD VSS} && $name ni $names} {
-                lappend names $name
-            }
-        }
-    }
-    close $file
-    return $names
-}
-
-set block [ord::get_db_block]
-for {set round 1} {$round <= 2} {incr round} {
-    set names [faulty_nets $report]
-    if {[llength $names] == 0} {
-        break
-    }
-    puts "route again, round $round: $names"
-    foreach name $names {
-        odb::dbWire_destroy [[$block findNet $name] getWire]
-    }
-    detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
 }
 
 set file [open $report]
