@@ -42,10 +42,7 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=ahb",
-      "+test=frame",
-      "+test=keepalive",
-      "+test=reset_edge",
-      "+test=fabric_hold"
+      "+test=frame"
     ]
   },
   "spec": "doc/spec.rst",

@@ -24,23 +24,17 @@ Testbench runs
    * - ``flat_stall``
      - A late response and a 5,000-cycle match-stream stall with flat CTUs behind, then a sweep that retires a CTU's last request at twelve offsets around the next CTU's last step.
    * - ``timeout``
-     - Two unanswered requests in a row. Each is retired with ERR.TIMEOUT 4,096 cycles after it becomes the oldest, so the marked match entry leaves at least 8,192 cycles after the last response beat, and every CTU completes.
+     - Two unanswered requests in a row. Each is retired with ERR.TIMEOUT 4,096 cycles after it becomes the oldest, so the marked match entry leaves at least 8,192 cycles after the last response beat, and every CTU completes. Then the one request of case ``flat`` gets no last beat. Instead one beat of a single kind is taken every 3,000 cycles: a beat one identifier behind it (ERR.STALE), a beat with neither candidate nor last mark, or, after four candidates, a fifth (ERR.EXTRA). The request must still time out 4,096 cycles after it became the oldest, ERR.TIMEOUT must not read 1 before then and must read 1 within 64 ``hclk`` cycles after, the CTU and the three behind it complete, and the beat after the timeout sets ERR.ORPHAN. Then the last beat of a lone request is taken 4,096 cycles after the request, which is in time, and in a second CTU 4,097 cycles after it, which must give ERR.TIMEOUT and ERR.ORPHAN. Two workload CTUs follow. On the released RTL each beat restarted the count, so the request was held until 4,096 cycles after the last one. The boundary pair passed there, but it failed on copies of the current RTL whose timeout fires one cycle early or late, which the first part of the run does not notice.
    * - ``core_reset``
-     - Core resets in mid-traffic, during a control write, during a long ``ins_ready`` stall and for two cycles between ``hclk`` edges, each followed by an access on every port and a checked CTU. Then nine resets at every other ``clk`` phase of the status refresh, each in the second of two CTUs, with STATUS and CTUS read in pairs during the reset: a snapshot of the busy core must not show BUSY at 0 while CTUS is not 0.
+     - Core resets in mid-traffic, during a control write, during a long ``ins_ready`` stall and for two cycles between ``hclk`` edges, each followed by an access on every port and a checked CTU. Then nine resets at every other ``clk`` phase of the status refresh, each in the second of two CTUs, with STATUS and CTUS read in pairs during the reset: a snapshot of the busy core must not show BUSY at 0 while CTUS is not 0. Then ten core resets of 2 to 11 ``clk`` cycles, with ``rst_n`` falling and rising at varied points of the ``clk`` cycle and of the traffic. A beat waits in turn at the window, response, insert, request and match port, the last three with their ready held low. At every ``clk`` edge from the fifth after the fall to the fourth after the rise, ``win_ready``, ``rsp_ready``, ``ins_valid``, ``req_valid`` and ``mat_valid`` must be low and no beat may be taken. Two workload CTUs then pass against the model, with the counters and ERR. On the released RTL a ready or valid was still high at the fifth edge in every reset, and 14 beats were taken in reset.
    * - ``fabric_reset``
-     - Fabric resets in mid-traffic and during a control write, an AHB-Lite transfer in the first cycle after the reset, and ENABLE back at 0 until it is written. Then sixteen resets of one and two ``hclk`` cycles at each phase of the status refresh, each with an unsolicited response beat in its first cycle: ERR.ORPHAN must arrive within 64 ``hclk`` cycles, and STATUS must settle at ready and idle. Last, a sweep over a control transfer, described below.
+     - Fabric resets in mid-traffic and during a control write, an AHB-Lite transfer in the first cycle after the reset, and ENABLE back at 0 until it is written. Then sixteen resets of one and two ``hclk`` cycles at each phase of the status refresh, each with an unsolicited response beat in its first cycle: ERR.ORPHAN must arrive within 64 ``hclk`` cycles, and STATUS must settle at ready and idle. Then a sweep over a control transfer, described below. Last, six windows are offered back to back, with CTRL 0x3 (a CTU of case ``mixed``, six times) and then 0x7 (case ``workload``). A fabric reset of 2,600 and then 3,700 ``hclk`` cycles starts 120 and 470 beats into the first window while the others stay offered. The CTU in progress must complete against the model, its marked entry within 1,024 cycles plus the response latency after its last window beat. Beat 0 of the next window must be refused from the sixth ``clk`` edge after the first ``hclk`` edge of the reset until ENABLE is written, 3,000 ``clk`` cycles after ``hresetn`` rises, and the five windows must then complete. The released RTL took five further windows in each reset while ``hresetn`` was low.
    * - ``ahb``
      - Every register, W1C, refused writes, unmapped, misaligned and non-word accesses, IDLE and BUSY transfers, and a write followed by a read.
    * - ``frame``
      - Misplaced ``win_first`` and ERR.FRAME.
-   * - ``keepalive``
-     - The one request of case ``flat`` gets no last beat. Instead one beat of a single kind is taken every 3,000 cycles: a beat one identifier behind it (ERR.STALE), a beat with neither candidate nor last mark, or, after four candidates, a fifth (ERR.EXTRA). The request must still time out 4,096 cycles after it became the oldest, ERR.TIMEOUT must not read 1 before then and must read 1 within 64 ``hclk`` cycles after, the CTU and the three behind it complete, and the beat after the timeout sets ERR.ORPHAN. Then the last beat of a lone request is taken 4,096 cycles after the request, which is in time, and in a second CTU 4,097 cycles after it, which must give ERR.TIMEOUT and ERR.ORPHAN. Two workload CTUs follow. On the released RTL each beat restarted the count, so the request was held until 4,096 cycles after the last one. The boundary pair passed there, but it failed on copies of the current RTL whose timeout fires one cycle early or late, which the ``timeout`` run does not notice.
-   * - ``reset_edge``
-     - Ten core resets of 2 to 11 ``clk`` cycles, with ``rst_n`` falling and rising at varied points of the ``clk`` cycle and of the traffic. A beat waits in turn at the window, response, insert, request and match port, the last three with their ready held low. At every ``clk`` edge from the fifth after the fall to the fourth after the rise, ``win_ready``, ``rsp_ready``, ``ins_valid``, ``req_valid`` and ``mat_valid`` must be low and no beat may be taken. Two workload CTUs then pass against the model, with the counters and ERR. On the released RTL a ready or valid was still high at the fifth edge in every reset, and 14 beats were taken in reset.
-   * - ``fabric_hold``
-     - Six windows offered back to back, with CTRL 0x3 (a CTU of case ``mixed``, six times) and then 0x7 (case ``workload``). A fabric reset of 2,600 and then 3,700 ``hclk`` cycles starts 120 and 470 beats into the first window while the others stay offered. The CTU in progress must complete against the model, its marked entry within 1,024 cycles plus the response latency after its last window beat. Beat 0 of the next window must be refused from the sixth ``clk`` edge after the first ``hclk`` edge of the reset until ENABLE is written, 3,000 ``clk`` cycles after ``hresetn`` rises, and the five windows must then complete. The released RTL took five further windows in each reset while ``hresetn`` was low.
 
-All fifteen runs take about 3.3 s of simulation together in the sign-off command's Verilator build, of which the last three take about 0.9 s.
+All twelve runs take about 3.3 s of simulation together in the sign-off command's Verilator build, of which the parts added to ``timeout``, ``core_reset`` and ``fabric_reset`` for the keep-alive beats, the reset edges and the long fabric reset take about 0.9 s. The sign-off command allows twelve runs at most, so these parts run behind the checks that those runs already made.
 
 Fabric resets over a control transfer
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -120,7 +114,7 @@ Revision 2's bench is the locked testbench with ``eco/rev2_bench.patch`` applied
 - A rule check in every run. Once a STATUS read shows CORE_READY = 1 and BUSY = 0, every later read of CTUS, MATCHES and REQUESTS must hold at least what the ports had finished when that STATUS read began (marked last entries taken, non-empty match entries, requests taken). CTUs count from five ``clk`` edges after ``rst_n`` rises, and a reset of either domain drops the pending comparison. INSERTS is exempt, since it may lag by two beats while ``ins_ready`` is low.
 - A sweep at the end of the fabric_reset run. The capture edge that revision 1 gets wrong is one ``clk`` cycle in a snapshot round of 8 ``hclk`` cycles, so a CTU end hits it only by chance. Each of 18 trials holds the last entry of an isolated CTU, applies a fabric reset at the same ``clk`` phase, which restarts the snapshot handshake at a known edge, and releases the entry 36 + k ``clk`` cycles after ``hresetn`` rises, for k = 0 to 17. It then reads STATUS and CTUS in pairs until STATUS shows CORE_READY = 1 and BUSY = 0, and compares CTUS, FLATS, REQUESTS, VERIFIED and MATCHES exactly with the totals expected. Both clock periods are whole picoseconds in the bench, so the phase recurs exactly.
 
-All fifteen runs pass on revision 2, and the fabric_reset run's simulated time grows from 28.1 to 54.1 us. With the OR taken out of the revision-2 copy and ID left at version 2, the fabric_reset run fails at offset 8 (``CTUS reads 24 right after STATUS 00000002, expected 25``), at seeds 1 to 9. Other ``clk`` periods move the offset (9 at 800 ps, 5 at 950 ps) but every one tried was caught. hme_rev2's sign-off configuration carries that fault (``tests/faults/rev2_no_busy_or.patch``), so every sign-off run shows that the check catches the race. Sign-off runs the revision-2 bench, its coverage and mutants and the gate-level runs on hme_rev2's netlists, and CI runs the bench.
+All twelve runs pass on revision 2, and the fabric_reset run's simulated time grows from 28.1 to 54.1 us. With the OR taken out of the revision-2 copy and ID left at version 2, the fabric_reset run fails at offset 8 (``CTUS reads 24 right after STATUS 00000002, expected 25``), at seeds 1 to 9. Other ``clk`` periods move the offset (9 at 800 ps, 5 at 950 ps) but every one tried was caught. hme_rev2's sign-off configuration carries that fault (``tests/faults/rev2_no_busy_or.patch``), so every sign-off run shows that the check catches the race. Sign-off runs the revision-2 bench, its coverage and mutants and the gate-level runs on hme_rev2's netlists, and CI runs the bench.
 
 The project's equivalence proves hme_rev2's final netlist, from the metal ECO, equal to the revision-2 RTL (``make rev2-equiv``). The same check on the base netlist of ``hme_spare_recovery`` against the revision-2 RTL fails. The scan shift simulation passes on the ECO's netlist with the base's chains, and the four-state simulation passes on the revision-2 RTL.
 
@@ -143,6 +137,6 @@ Not checked
 - In the control transfer sweep only the second reset at each offset is followed by a CTU, so a CTU follows one-cycle resets at odd offsets only and two-cycle resets at even offsets only. Longer resets are not swept.
 - The transfer of the reset value to the core has no stated length, so the sweep offers beat 0 only from 14 ``hclk`` cycles after the reset. A window taken before then would not be seen.
 - A dropped write with ENABLE at 0 that differs from the reset value only in FILTER or LOOKUP cannot be seen at the ports, because ENABLE must be written before any CTU and that write sets FILTER and LOOKUP as well.
-- In ``fabric_hold`` the reset starts well inside a window, so no beat 0 is offered near the sixth ``clk`` edge after the reset's first ``hclk`` edge, and that boundary itself is not probed.
-- ``keepalive`` reads ERR.TIMEOUT over AHB-Lite, which places it only within the length of a read and the crossing. The exact timeout cycle is held by the boundary pair alone.
+- In the long fabric reset of ``fabric_reset`` the reset starts well inside a window, so no beat 0 is offered near the sixth ``clk`` edge after the reset's first ``hclk`` edge, and that boundary itself is not probed.
+- The keep-alive part of ``timeout`` reads ERR.TIMEOUT over AHB-Lite, which places it only within the length of a read and the crossing. The exact timeout cycle is held by the boundary pair alone.
 - The testbench moves the phase between ``clk`` and ``hclk`` only through its seed and the drift between the two clocks. The reset sweeps, the control transfer sweep included, were also run once at seeds 1 to 9, outside CI.

@@ -152,7 +152,7 @@
    // AHB-Lite manager
    semaphore ahb_lock = new(1);
  
-@@ -1552,8 +1658,13 @@
+@@ -1553,8 +1659,13 @@
      names = '{"CTUS", "INSERTS", "FLATS", "REQUESTS", "VERIFIED", "MATCHES"};
  
      // Quiet spell: nothing further may leave, and the register copies
@@ -167,7 +167,7 @@
      for (int index = 0; index < 6; index++) begin
        ahb_read(ADDR_CTUS + 12'(4 * index), value);
        if (value != expect_counter[index][31:0]) begin
-@@ -1566,10 +1677,6 @@
+@@ -1567,10 +1678,6 @@
          fail($sformatf("%s: ERR reads %h, expected %h", what, value, expect_err));
        end
      end
@@ -178,7 +178,7 @@
    endtask
  
    task automatic clear_err();
-@@ -1989,6 +2096,117 @@
+@@ -1990,6 +2097,117 @@
        transfer, last_offset, 2 * (last_offset + 1), settle, last_offset + 1, errors - errors_before);
    endtask
  
@@ -296,7 +296,7 @@
    task automatic test_fabric_reset();
      logic [31:0] value;
      int held_ctu;
-@@ -2048,6 +2266,9 @@
+@@ -2049,6 +2267,9 @@
  
      sweep_control_resets();
      check_registers("fabric resets over a control transfer", 1'b1);
@@ -306,7 +306,7 @@
    endtask
  
    task automatic test_ahb();
-@@ -2595,6 +2816,20 @@
+@@ -2596,6 +2817,20 @@
      edge_watch = 1'b0;
      edge_episode = 1'b0;
      hold_watch = 1'b0;
