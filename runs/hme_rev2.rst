@@ -112,3 +112,8 @@ What failed or is open
 - The snapshot that shows BUSY at 1 with CORE_READY at 0 at the start of a core reset (review finding R44) is stated on the interface page but not tested by the bench.
 - The patch taps ``net1930``, the capture strobe's net of 42 pins, and routes it again on M2 to M4 as a whole, since the stage reroutes every touched net. Its loads' timing is in sign-off's slack check, which passed, but a stage that keeps a tapped net's wiring and adds only a branch would touch less.
 - Sign-off's faults check ran on a copy of the project without 305 built files of over 1 MB, as it notes; the fault needs none of them.
+
+The patch on the mended base
+----------------------------
+
+After release 1.4 the RTL was mended for three faults at the ports and the spare base was laid out again, so the patch above, which names cells of release 1.4's base, was written again (``eco/rev2_metal.txt``; the old one is kept as ``eco/rev2_metal_release_1_4.txt`` and runs at commit 3b28f94). It now uses 17 spares, touches 26 cells and changes 39 nets, because bit 8 of ID on the new base comes out of an AND3 whose output and id_miss input both run on M5. Its recording run gave ``SIGNOFF PASS hme_rev2: 30 passed`` with 0 cells added, removed, moved or resized and 39 nets rerouted. The run record of the port faults has the patch, its stage lines and its figures.

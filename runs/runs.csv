@@ -76,3 +76,14 @@ recovery_release_hme_lp_b919cc7,recovery ECO sign-off (hme_lp; release 1.4; --re
 release_hme_spare_b919cc7,sign-off (hme_spare; release 1.4; --release),36.9,0.0,7.0,0,0,11205,56393,b919cc7,release_1_4.rst,79.61
 recovery_release_hme_spare_b919cc7,recovery ECO sign-off (hme_spare; release 1.4; --release),26.3,0.0,7.0,0,0,11205,56393,b919cc7,release_1_4.rst,79.46
 release_hme_rev2_b919cc7,sign-off (hme_rev2; frozen: 0 cells changed, 23 nets rerouted; release 1.4; --release),26.3,0.0,7.0,0,0,11205,56393,b919cc7,release_1_4.rst,79.46
+signoff_hme_8657db7,sign-off (mended ports; recorded),33.4,0.0,6.0,0,0,11254,57445,8657db7,port_faults.rst,80.24
+recovery_signoff_hme_8657db7,recovery ECO sign-off (mended ports; recorded),27.4,0.0,5.9,0,0,11254,57445,8657db7,port_faults.rst,79.96
+signoff_hme_fast_8657db7,sign-off (hme_fast; mended ports; recorded),40.5,0.0,7.2,0,0,11297,58233,8657db7,port_faults.rst,83.54
+recovery_signoff_hme_fast_8657db7,recovery ECO sign-off (hme_fast; mended ports; recorded),24.8,0.0,7.2,0,0,11297,58233,8657db7,port_faults.rst,83.36
+signoff_hme_compact_8657db7,sign-off (hme_compact; mended ports; recorded),33.4,0.0,3.9,0,0,11171,55979,8657db7,port_faults.rst,79.13
+recovery_signoff_hme_compact_8657db7,recovery ECO sign-off (hme_compact; mended ports; recorded),24.9,0.0,5.0,0,0,11171,55979,8657db7,port_faults.rst,78.99
+signoff_hme_lp_8657db7,sign-off (hme_lp; mended ports; recorded),42.0,0.0,4.8,0,0,10743,51257,8657db7,port_faults.rst,73.26
+recovery_signoff_hme_lp_8657db7,recovery ECO sign-off (hme_lp; mended ports; recorded),23.5,0.0,5.8,0,0,10743,51257,8657db7,port_faults.rst,73.11
+signoff_hme_spare_8657db7,sign-off (hme_spare; mended ports; recorded),88.5,0.0,5.4,0,0,11422,58866,8657db7,port_faults.rst,81.18
+recovery_signoff_hme_spare_8657db7,recovery ECO sign-off (hme_spare; mended ports; recorded),25.3,0.0,7.9,0,0,11422,58866,8657db7,port_faults.rst,80.78
+signoff_hme_rev2_8657db7,sign-off (hme_rev2; frozen: 0 cells changed, 39 nets rerouted; mended ports; recorded),25.3,0.0,7.9,0,0,11422,58866,8657db7,port_faults.rst,80.78
