@@ -70,7 +70,7 @@ Power
 
 ``VDD`` and ``VSS`` are the block's only supplies. Their pins are the top straps of its grid. On M9 they are vertical straps 1.6 um wide, with one VDD and one VSS strap every 21.6 um across the whole width, and on M8 horizontal straps 1.6 um wide, one of each every 10.8 um. The chip's grid must join every M9 strap.
 
-Sign-off judged the static IR drop with the supply fed at every M9 strap, since no bump plan was given: 2.51% (17.5 mV of 0.70 V) at the typical corner for 79.4 mW of total power with the workload's activity. The drops of the levels add, and the limit is 3% per rail in all, so the chip's grid and bumps above the block may drop at most the difference, 0.49% of the supply (3.4 mV at 0.70 V), at every M9 strap, with the block drawing 79.4 mW. Note that this figure is optimistic, because a bump plan feeds fewer points than every strap.
+Sign-off judged the static IR drop with the supply fed at every M9 strap, since no bump plan was given: 2.51% (17.6 mV of 0.70 V) at the typical corner for 80.2 mW of total power with the workload's activity. The drops of the levels add, and the limit is 3% per rail in all, so the chip's grid and bumps above the block may drop at most the difference, 0.49% of the supply (3.4 mV at 0.70 V), at every M9 strap, with the block drawing 80.2 mW. Note that this figure is optimistic, because a bump plan feeds fewer points than every strap.
 
 Clocks
 ------
@@ -91,48 +91,48 @@ The insertion delay is the mean clock arrival at the registers after the clock p
      - Skew
    * - ``clk``
      - SS
-     - 14,650
-     - 236.2 ps
-     - 231.2 ps
-     - 242.4 ps
-     - 11.2 ps
+     - 14,652
+     - 233.1 ps
+     - 225.4 ps
+     - 244.5 ps
+     - 19.1 ps
    * - ``clk``
      - TT
-     - 14,650
-     - 175.6 ps
-     - 169.5 ps
-     - 180.2 ps
-     - 10.7 ps
+     - 14,652
+     - 173.4 ps
+     - 167.0 ps
+     - 181.8 ps
+     - 14.8 ps
    * - ``clk``
      - FF
-     - 14,650
-     - 142.0 ps
-     - 134.8 ps
-     - 146.6 ps
-     - 11.8 ps
+     - 14,652
+     - 140.7 ps
+     - 134.2 ps
+     - 148.8 ps
+     - 14.5 ps
    * - ``hclk``
      - SS
      - 236
-     - 140.3 ps
-     - 135.3 ps
-     - 141.7 ps
-     - 6.4 ps
+     - 123.7 ps
+     - 120.9 ps
+     - 125.1 ps
+     - 4.2 ps
    * - ``hclk``
      - TT
      - 236
-     - 102.2 ps
-     - 98.8 ps
-     - 103.4 ps
-     - 4.5 ps
+     - 89.7 ps
+     - 88.0 ps
+     - 91.0 ps
+     - 3.0 ps
    * - ``hclk``
      - FF
      - 236
-     - 81.0 ps
-     - 78.4 ps
-     - 81.9 ps
-     - 3.5 ps
+     - 71.0 ps
+     - 69.5 ps
+     - 72.4 ps
+     - 2.9 ps
 
-The port budgets count from this mean arrival, and so do the hand-off SDCs' port delays and the timing views' arcs. The chip's tree must therefore deliver ``clk`` to the block's pin that much earlier than to the hash-table manager's and mode decision's registers, so that both sides see the edge together: about 236 ps at SS and 142 ps at FF. The same holds for ``hclk`` against the fabric's AHB-Lite manager. Every port register lies within 4.9 ps of the mean at every corner, against a limit of 44 ps.
+The port budgets count from this mean arrival, and so do the hand-off SDCs' port delays and the timing views' arcs. The chip's tree must therefore deliver ``clk`` to the block's pin that much earlier than to the hash-table manager's and mode decision's registers, so that both sides see the edge together: about 233 ps at SS and 141 ps at FF. The same holds for ``hclk`` against the fabric's AHB-Lite manager. Every port register lies within 8.3 ps of the mean at every corner, against a limit of 44 ps.
 
 Resets
 ------
@@ -200,7 +200,7 @@ Every flop is a scan flop, and there are nine chains, ordered by placement. Chai
      - 1830
    * - 1
      - ``clk``
-     - 1830
+     - 1831
    * - 2
      - ``clk``
      - 1830
@@ -212,7 +212,7 @@ Every flop is a scan flop, and there are nine chains, ordered by placement. Chai
      - 1830
    * - 5
      - ``clk``
-     - 1830
+     - 1831
    * - 6
      - ``clk``
      - 1830
@@ -239,15 +239,15 @@ The chip allots the block at most 25% SLVT and at least 35% RVT among its placed
      - RVT
      - Standard-cell leakage at SS
    * - Closed design
-     - 3.1%
-     - 7.3%
-     - 89.7%
-     - 241 uW
+     - 4.2%
+     - 5.1%
+     - 90.7%
+     - 304 uW
    * - After recovery
-     - 1.2%
-     - 4.5%
-     - 94.3%
-     - 165 uW
+     - 1.7%
+     - 5.3%
+     - 93.1%
+     - 185 uW
 
 The recovery swaps cells off the clock network to the next slower flavour where slack allows, and moves no cell and no wire.
 
@@ -266,36 +266,36 @@ The faster grade hme_fast
      - 889 ps
      - 833 ps
    * - ``clk`` insertion, mean at SS, TT and FF
-     - 236.2, 175.6 and 142.0 ps
-     - 237.1, 175.7 and 141.8 ps
+     - 233.1, 173.4 and 140.7 ps
+     - 232.2, 172.8 and 140.3 ps
    * - ``clk`` skew at SS
-     - 11.2 ps
-     - 12.4 ps
+     - 19.1 ps
+     - 24.1 ps
    * - ``hclk`` insertion, mean at SS, TT and FF
-     - 140.3, 102.2 and 81.0 ps
-     - 122.4, 90.3 and 73.0 ps
+     - 123.7, 89.7 and 71.0 ps
+     - 123.0, 89.0 and 70.4 ps
    * - Port registers against the mean arrival, worst at any corner
-     - 4.9 ps, limit 44.45 ps
-     - 5.3 ps, limit 41.6 ps
+     - 8.3 ps, limit 44.45 ps
+     - 5.1 ps, limit 41.6 ps
    * - Power at TT, workload activity
-     - 79.4 mW
-     - 83.9 mW
+     - 80.2 mW
+     - 83.5 mW
    * - Block's static IR drop, worst rail, every M9 strap fed
      - 2.51%
-     - 2.08%
+     - 2.07%
    * - Left to the chip's grid and bumps of the 3% per rail
      - 0.49% (3.4 mV at 0.70 V)
-     - 0.92% (6.4 mV at 0.70 V)
+     - 0.93% (6.5 mV at 0.70 V)
    * - SLVT, LVT and RVT after recovery
-     - 1.2%, 4.5% and 94.3%
-     - 1.9%, 4.8% and 93.3%
+     - 1.7%, 5.3% and 93.1%
+     - 1.8%, 6.8% and 91.4%
    * - Standard-cell leakage at SS, before and after recovery
-     - 241 and 165 uW
-     - 317 and 191 uW
+     - 304 and 185 uW
+     - 273 and 192 uW
 
-The port delays of the faster grade's hand-off SDCs carry its own mean arrivals, and its timing views carry its clock insertion, so the chip's tree for ``clk`` must lead the block's pin by about 237 ps at SS and 142 ps at FF, as for hme. ``hclk`` arrives about 18 ps earlier in the faster grade at SS, since its tree was built anew.
+The port delays of the faster grade's hand-off SDCs carry its own mean arrivals, and its timing views carry its clock insertion, so the chip's tree for ``clk`` must lead the block's pin by about 232 ps at SS and 140 ps at FF, as for hme. ``hclk`` arrives within 1 ps of hme's.
 
-Release 1.0 leaves the chip's grid and bumps 0.49% of the 3% per rail at hme's 79.4 mW. Scaled to the faster grade's 83.9 mW, that share is about 0.52%, which fits in the 0.92% left. The faster grade reaches that with twice the M7 straps below its pins (every 10.8 um), while its M8 and M9 pins stay where hme has them. A check of the project holds its own drop to 2.48%, so that the sum stays within 3% at the plan's share for the chip. The faster grade draws more power and leaks more than hme, because synthesis and repair at 833 ps take 4.6% more cells and more of the faster flavours. After recovery it still lies far inside the chip's Vt budget.
+hme leaves the chip's grid and bumps 0.49% of the 3% per rail at its 80.2 mW. Scaled to the faster grade's 83.5 mW, that share is about 0.51%, which fits in the 0.93% left. The faster grade reaches that with twice the M7 straps below its pins (every 10.8 um), while its M8 and M9 pins stay where hme has them. A check of the project holds its own drop to 2.48%, so that the sum stays within 3% at the plan's share for the chip. The faster grade draws more power and leaks more than hme, because synthesis and repair at 833 ps take 1.4% more cells and more of the faster flavours. After recovery it still lies far inside the chip's Vt budget.
 
 The compact derivative hme_compact
 ----------------------------------
@@ -337,36 +337,36 @@ The figures below come from the derivative's run record and from the final clock
      - hme
      - hme_compact
    * - ``clk`` insertion, mean at SS, TT and FF
-     - 236.2, 175.6 and 142.0 ps
-     - 232.8, 172.1 and 138.7 ps
+     - 233.1, 173.4 and 140.7 ps
+     - 232.6, 172.3 and 139.2 ps
    * - ``clk`` skew at SS
-     - 11.2 ps
-     - 13.9 ps
+     - 19.1 ps
+     - 13.3 ps
    * - ``hclk`` insertion, mean at SS, TT and FF
-     - 140.3, 102.2 and 81.0 ps
-     - 121.9, 88.2 and 69.3 ps
+     - 123.7, 89.7 and 71.0 ps
+     - 119.1, 86.8 and 69.4 ps
    * - Port registers against the mean arrival, worst at any corner
-     - 4.9 ps, limit 44.45 ps
+     - 8.3 ps, limit 44.45 ps
      - 5.4 ps, limit 44.45 ps
    * - Power at TT, workload activity
-     - 79.4 mW
-     - 79.3 mW (79.2 mW after recovery)
+     - 80.2 mW
+     - 79.1 mW (79.0 mW after recovery)
    * - Block's static IR drop, worst rail, every M9 strap fed
      - 2.51%
-     - 1.84% (1.61% on VDD)
+     - 1.83% (1.60% on VDD)
    * - The chip's share of the 3% per rail at that power and area
      - 0.49% (3.4 mV at 0.70 V)
      - 0.61% (4.3 mV at 0.70 V)
    * - SLVT, LVT and RVT after recovery
-     - 1.2%, 4.5% and 94.3%
-     - 1.2%, 4.6% and 94.1%
+     - 1.7%, 5.3% and 93.1%
+     - 1.1%, 4.4% and 94.4%
    * - Standard-cell leakage at SS, before and after recovery
-     - 241 and 165 uW
-     - 212 and 168 uW
+     - 304 and 185 uW
+     - 249 and 163 uW
 
 The chip's drop above a block grows with the current per unit area. At hme's current over the derivative's 16,265 um2, the share that release 1.0 leaves to the chip becomes about 0.49% x 1.254 = 0.61%, and the derivative holds its own drop to 2.38% (``make compact-ir-check``) so that the two stay within 3%. Its grid has the faster grade's M7 straps at 10.8 um and M5 straps at 2.7 um below the unchanged M8 and M9 pins. The derivative's worst drop lies at the column-state macros. The chip's grid must feed every M9 strap of the smaller die, and a bump plan that feeds fewer points needs its own check, as for hme.
 
-The hand-off SDCs and timing views carry the derivative's own insertion, about 3 ps shorter than hme's for ``clk`` and 18 ps shorter for ``hclk`` at SS, since its tree spans a smaller die. Its Vt mix after recovery lies far inside the chip's budget.
+The hand-off SDCs and timing views carry the derivative's own insertion, within 1 ps of hme's for ``clk`` and about 5 ps shorter for ``hclk`` at SS. Its Vt mix after recovery lies far inside the chip's budget.
 
 The low-power grade hme_lp
 --------------------------
@@ -382,46 +382,46 @@ There are 323 inserted gates with 3 to 16 registers each, 4,473 registers in all
      - hme
      - hme_lp
    * - ``clk`` insertion, mean at SS, TT and FF
-     - 236.2, 175.6 and 142.0 ps
-     - 254.2, 187.0 and 149.2 ps
+     - 233.1, 173.4 and 140.7 ps
+     - 248.3, 183.2 and 146.8 ps
    * - ``clk`` skew at SS
-     - 11.2 ps
-     - 25.0 ps
+     - 19.1 ps
+     - 32.4 ps
    * - ``hclk`` insertion, mean at SS, TT and FF
-     - 140.3, 102.2 and 81.0 ps
-     - 136.9, 102.7 and 83.6 ps
+     - 123.7, 89.7 and 71.0 ps
+     - 153.9, 116.0 and 94.6 ps
    * - Port registers against the mean arrival, worst at any corner
-     - 4.9 ps, limit 44.45 ps
-     - 11.2 ps, limit 44.45 ps
+     - 8.3 ps, limit 44.45 ps
+     - 13.1 ps, limit 44.45 ps
    * - Worst clock-pin slew at TT
-     - 34.8 ps
-     - 31.1 ps
+     - 27.7 ps
+     - 26.0 ps
    * - Power at TT, workload activity
-     - 79.4 mW (79.3 mW after recovery)
-     - 72.5 mW (72.4 mW after recovery)
+     - 80.2 mW (80.0 mW after recovery)
+     - 73.3 mW (73.1 mW after recovery)
    * - of which registers, clock tree and gates, other logic, register files
-     - 25.0, 8.5, 7.6 and 38.3 mW
-     - 20.1, 6.5, 7.5 and 38.3 mW (after recovery)
+     - 25.2, 8.5, 8.0 and 38.3 mW
+     - 20.1, 7.1, 7.7 and 38.3 mW (after recovery)
    * - Block's static IR drop, worst rail, every M9 strap fed
      - 2.51%
      - 2.50%
    * - SLVT, LVT and RVT after recovery
-     - 1.2%, 4.5% and 94.3%
-     - 1.4%, 5.4% and 93.1%
+     - 1.7%, 5.3% and 93.1%
+     - 1.5%, 5.4% and 93.1%
    * - Standard-cell leakage at SS, before and after recovery
-     - 241 and 165 uW
-     - 280 and 199 uW
+     - 304 and 185 uW
+     - 261 and 196 uW
 
-Below its trunk and the roots of its subtrees, the tree of ``clk`` is built from BUFx4 and BUFx8 instead of hme's BUFx12f, to save power, so its insertion is about 18 ps longer than hme's at SS and 7 ps at FF, and the hand-off SDCs and timing views carry it. The chip's tree must lead the block's pin by that much more than for hme. The skew at the registers is larger, since the gated registers sit one gate delay behind the tree's leaves, but the registers on port paths stay within 11.2 ps of the mean.
+Below its trunk and the roots of its subtrees, the tree of ``clk`` is built from BUFx4 and BUFx8 instead of hme's BUFx12f, to save power, so its insertion is about 15 ps longer than hme's at SS and 6 ps at FF, and the hand-off SDCs and timing views carry it. The chip's tree must lead the block's pin by that much more than for hme. The skew at the registers is larger, since the gated registers sit one gate delay behind the tree's leaves, but the registers on port paths stay within 13.1 ps of the mean.
 
-Each engine draws about 6.9 mW less than hme at TT, or 27.6 mW for four. The register files and the registers behind the RTL's own gates, which are open in most cycles, are now three quarters of it. The static drop hardly falls, because its worst lies at the column-state macros, whose power is fixed, so the chip's share of the 3% per rail stays as for hme. The leakage at SS is higher than hme's because the tree's buffers and most of the gates are LVT or SLVT, which the recovery leaves alone, as it does every clock cell. It still lies far inside the chip's Vt budget.
+Each engine draws about 7.0 mW less than hme at TT, or 27.9 mW for four. The register files and the registers behind the RTL's own gates, which are open in most cycles, are now three quarters of it. The static drop hardly falls, because its worst lies at the column-state macros, whose power is fixed, so the chip's share of the 3% per rail stays as for hme. The leakage at SS is higher than hme's because the tree's buffers and most of the gates are LVT or SLVT, which the recovery leaves alone, as it does every clock cell. It still lies far inside the chip's Vt budget.
 
 Spare cells and metal ECOs
 --------------------------
 
-``hme_spare`` is hme at revision 1 with 492 spare cells in 41 islands, so that a later change of function can be made in metal alone. Its function, RTL, outline, pins with their places and layers, power pins, modes, resets, scan chains and port budgets are hme's, and the macro and its Liberty cell are named ``hme``, so it drops into hme's place in the chip. ``make handoff`` writes its views into ``build/handoff_hme_spare/`` from its recovered database, which is the base layers that a chip takes, with ``hme_spare_spares.csv``: every spare's island, kind, master, place, orientation, clock, tie nets and pins. Revision 2 (``hme_rev2``) is made on that base in metal, and its views go into ``build/handoff_hme_rev2/``, with the same list marking the nine spares that it used. A chip that takes the spare base can change to revision 2 by its metal masks alone.
+``hme_spare`` is hme at revision 1 with 492 spare cells in 41 islands, so that a later change of function can be made in metal alone. Its function, RTL, outline, pins with their places and layers, power pins, modes, resets, scan chains and port budgets are hme's, and the macro and its Liberty cell are named ``hme``, so it drops into hme's place in the chip. ``make handoff`` writes its views into ``build/handoff_hme_spare/`` from its recovered database, which is the base layers that a chip takes, with ``hme_spare_spares.csv``: every spare's island, kind, master, place, orientation, clock, tie nets and pins. Revision 2 (``hme_rev2``) is made on that base in metal, and its views go into ``build/handoff_hme_rev2/``, with the same list marking the 17 spares that it used. A chip that takes the spare base can change to revision 2 by its metal masks alone.
 
-An island holds two INVx1, two NAND2x1, a NOR2x1, a BUFx2, an AOI22x1, an OAI21x1, an XOR2x1, a TIEHIx1, a TIELOx1 and an SDFHx1, all RVT, on a grid of 20 um. Half the standard cells lie within 8.6 um of an island, 99% within 23.6 um and all within 27.2 um (``flow/spare_list.py``). NAND inputs are tied high and all others low, and outputs are open. The gates and tie cells are dont_touch, so the recovery leaves them as placed. The spare flops are on the tree, 38 on ``clk`` and 3 on ``hclk``, outside the scan chains and with D, SI and SE tied low.
+An island holds two INVx1, two NAND2x1, a NOR2x1, a BUFx2, an AOI22x1, an OAI21x1, an XOR2x1, a TIEHIx1, a TIELOx1 and an SDFHx1, all RVT, on a grid of 20 um. Half the standard cells lie within 8.6 um of an island, 99% within 23.4 um and all within 27.3 um (``flow/spare_list.py``). NAND inputs are tied high and all others low, and outputs are open. The gates and tie cells are dont_touch, so the recovery leaves them as placed. The spare flops are on the tree, 39 on ``clk`` and 2 on ``hclk``, outside the scan chains and with D, SI and SE tied low.
 
 .. list-table::
    :header-rows: 1
@@ -430,37 +430,37 @@ An island holds two INVx1, two NAND2x1, a NOR2x1, a BUFx2, an AOI22x1, an OAI21x
      - hme
      - hme_spare
    * - Cells placed; cell area; utilization
-     - 55,742; 9,258 um2; 56.5%
-     - 56,393; 9,316 um2; 56.8%
+     - 57,445; 9,365 um2; 57.0%
+     - 58,866; 9,532 um2; 57.8%
    * - Setup at SS in func; hold at FF
-     - +34.5 ps; +6.9 ps
-     - +36.9 ps; +7.0 ps
+     - +33.4 ps; +6.0 ps
+     - +88.5 ps; +5.4 ps
    * - ``clk`` insertion, mean at SS, TT and FF (final clock report)
-     - 236.2, 175.6 and 142.0 ps
-     - 234.8, 174.0 and 140.5 ps
+     - 233.1, 173.4 and 140.7 ps
+     - 237.8, 176.6 and 142.9 ps
    * - ``clk`` skew at SS (final clock report)
-     - 11.2 ps
-     - 23.5 ps, set by the spare flops
+     - 19.1 ps
+     - 25.5 ps, set by the spare flops
    * - Port registers against the mean arrival, worst at any corner
-     - 4.9 ps, limit 44.45 ps
-     - 10.8 ps, limit 44.45 ps
+     - 8.3 ps, limit 44.45 ps
+     - 11.1 ps, limit 44.45 ps
    * - Worst clock-pin slew (sign-off)
-     - 34.8 ps at TT
-     - 54.6 ps, at a spare flop
+     - 27.7 ps at TT
+     - 58.7 ps, at a spare flop
    * - Power at TT, workload activity
-     - 79.4 mW
-     - 79.6 mW
+     - 80.2 mW
+     - 81.2 mW
    * - Block's static IR drop, worst rail, every M9 strap fed
-     - 2.507%
-     - 2.511%
+     - 2.509%
+     - 2.522%
    * - Standard-cell leakage at SS, before and after recovery
-     - 241 and 165 uW
-     - 238 and 166 uW
+     - 304 and 185 uW
+     - 338 and 187 uW
    * - SLVT, LVT and RVT after recovery
-     - 1.2%, 4.5% and 94.3%
-     - 1.2%, 4.6% and 94.2%
+     - 1.7%, 5.3% and 93.1%
+     - 1.7%, 3.2% and 95.1%
 
-The spare flops stand where the west of the core has few free-running registers, so some hang on a leaf net far from its buffer. The latest is clocked 16 ps after the mean arrival at SS, which sets the larger skew and the slowest clock pin. The registers on port paths are not affected.
+The spare flops stand where the west of the core has few free-running registers, so some hang on a leaf net far from its buffer. The latest is clocked 18 ps after the mean arrival at SS, which sets the larger skew and the slowest clock pin. The registers on port paths are not affected.
 
 The next metal ECO
 ^^^^^^^^^^^^^^^^^^

@@ -1,6 +1,26 @@
 Laugharne-HME release notes
 ===========================
 
+Since release 1.4
+-----------------
+
+The RTL was mended for three faults at the ports, which every variant and revision 2 carried, and all eleven levels were laid out again and passed their recording runs at the same limits. None of this is released yet. The interface page states the rules as the design now keeps them:
+
+- The timeout counts from the cycle in which a request becomes the oldest and restarts only when a request is retired, so beats that retire nothing can no longer hold a CTU for ever. A request whose last beat is accepted within 4,096 cycles after it is taken never times out.
+- ``win_ready`` and ``ins_valid`` are low at every ``clk`` edge from the fifth after ``rst_n`` falls to the fourth after it rises, as the other three stream handshake ports were already.
+- From the sixth ``clk`` edge after the first ``hclk`` edge of a fabric reset, no new window is taken until ENABLE is written to 1, however long ``hresetn`` stays low.
+
+The testbench's ``timeout``, ``core_reset`` and ``fabric_reset`` runs have new parts that fail on the RTL of release 1.4 and pass now. The route stage keeps M5 free along the register files' pin edges, since the new netlists left router faults at those pins. Revision 2's metal patch was written again for the new spare base and uses 17 spares, where release 1.4's used 9. The final DEFs differ from release 1.4's, so ``make signoff`` no longer runs ``make release-def``, which checks releases 1.0 to 1.4 on a checkout of commit 3b28f94, and release 1.4's metal patch stays beside the new one as ``eco/rev2_metal_release_1_4.txt``. The figures are in the README's table and the run record of the port faults.
+
+Known limits
+^^^^^^^^^^^^
+
+- No release run has been made of this state, and no whole ``make signoff`` on a clean checkout. The figures come from recording runs on a build of commit 8657db7.
+- The grade's own IR bar of hme's 2.51% is missed on hme_spare (2.522%), its recovery and hme_rev2 (2.519%), while sign-off's 3% passes.
+- The tree builder spends more skew than in release 1.4 (hme's ``clk`` skew 19.1 ps against 11.2 ps at SS), so hold repair adds about 1,600 cells and hme draws 80.2 mW against 79.4 mW.
+- Revision 2's patch takes 17 spares, most of islands 05 and 15, and ties one input of id_miss's OR3 high, so stuck-at faults there can no longer be tested.
+- 145 of the 58,374 standard cells of hme_spare lie more than 25 um from a spare island.
+
 Release 1.4
 -----------
 

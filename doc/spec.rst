@@ -418,7 +418,7 @@ Not every enable gets a gate:
 
 The row-hash and column-hash datapath registers have no enable and stay as they are, as do the RTL's own gates. Synthesis gets a clock-gating setup margin of 100 ps for the tree below a gate, which ideal clocks leave out, and enable timing is judged with propagated clocks after the tree. Registers keep their RTL names, so the sign-off RTL check pairs them. The project's equivalence of the placed netlist reads the inserted gates as enables, as sign-off's does (review finding R37).
 
-Behind the gates the tree drives fewer loads, and every tree buffer toggles in every cycle, so the grade gives the tree builder BUFx4 and BUFx8 only, without hme's BUFx12f leaves. The trunk and the root of each subtree stay BUFx12f. That is 16 ps more insertion at SS for 0.65 mW less at TT, with every clock pin within the slew limit and the port registers within 44.45 ps of the mean arrival. With less power on hme's grid the static drop falls, and the grade is held to hme's 2.51% (``make lp-ir-check``), since the chip's share at lower power is no larger than at hme's.
+Behind the gates the tree drives fewer loads, and every tree buffer toggles in every cycle, so the grade gives the tree builder BUFx4 and BUFx8 only, without hme's BUFx12f leaves. The trunk and the root of each subtree stay BUFx12f. That is 15 ps more insertion at SS for 0.65 mW less at TT, with every clock pin within the slew limit and the port registers within 44.45 ps of the mean arrival. With less power on hme's grid the static drop falls, and the grade is held to hme's 2.51% (``make lp-ir-check``), since the chip's share at lower power is no larger than at hme's.
 
 It has its own design file (``hme_lp.json``), settings (``flow/hme_lp/settings.tcl`` and ``flow/hme_lp/clock_gating.tcl``) and sign-off configurations, takes hme's outline from ``flow/hme_outline.tcl`` as the faster grade does, and it builds into ``build/hme_lp/`` with ``make lp-TARGET``.
 
@@ -460,7 +460,7 @@ The spares stand in islands of one mix, placed after global placement and the sc
      - D, SI and SE tied low
      - one more state bit, of the design's scan kind
 
-Every spare is RVT, the flavour that the recovery leaves the rest of the logic in. Its supplies are joined before the gates and ties are set dont_touch, since the grid connection passes dont_touch cells by (review finding R41). dont_touch keeps them through repair, and the leakage recovery leaves every dont_touch cell alone. The spare flops stay free of dont_touch, which would stop the tree builder, and outside the scan chains, so the chains are hme's (review finding R42). They are taken off their clock while the tree is built, because as sinks of the tree builder they raised the skew at SS from 9.4 to 16.1 ps and nearly tripled the hold buffers, and then each joins the leaf net whose buffer stands nearest on its own clock. A flop takes ``hclk`` where its island's tile holds a tenth or more of the ``hclk`` registers (3 islands) and ``clk`` elsewhere. The west of the core holds few free-running registers, so some spare flops there hang far from their leaf buffer, and the latest is clocked 16 ps after the mean arrival at SS in the routed layout. A patch that uses one of them times it.
+Every spare is RVT, the flavour that the recovery leaves the rest of the logic in. Its supplies are joined before the gates and ties are set dont_touch, since the grid connection passes dont_touch cells by (review finding R41). dont_touch keeps them through repair, and the leakage recovery leaves every dont_touch cell alone. The spare flops stay free of dont_touch, which would stop the tree builder, and outside the scan chains, so the chains are hme's (review finding R42). They are taken off their clock while the tree is built, because as sinks of the tree builder they raised the skew at SS from 9.4 to 16.1 ps and nearly tripled the hold buffers, and then each joins the leaf net whose buffer stands nearest on its own clock. A flop takes ``hclk`` where its island's tile holds a tenth or more of the ``hclk`` registers (3 islands) and ``clk`` elsewhere. The west of the core holds few free-running registers, so some spare flops there hang far from their leaf buffer, and the latest is clocked 18 ps after the mean arrival at SS in the routed layout. A patch that uses one of them times it.
 
 ``make handoff`` writes ``hme_spare_spares.csv`` beside the views, with every spare's kind, master, place, clock and tie nets.
 
