@@ -277,7 +277,7 @@ No cell moves and no wire changes, so the ECO needs no routing. Its sign-off con
 RTL freeze
 ----------
 
-The RTL is frozen as it stands since commit 186790f. That RTL passes the testbench, coverage, the mutant bars and the scan shift simulation, and the whole routed sign-off runs from commit b001d34 on were made on it. The outline that 54% gives from its synthesis (49,798 cells, about 8,700 um2 after the scan flop swap, with 1,890 um2 of macros) is fixed: a die of 201.96 x 100.98 um (20,394 um2) around a core of 199.80 x 98.82 um. From here on an RTL change needs a reason from a sign-off report, a review finding or a failing test.
+The RTL was frozen at commit 186790f and mended at commit 4943f80 for three faults at the ports (the run record of the port faults). That RTL passes the testbench, coverage, the mutant bars and the scan shift simulation, and the whole routed sign-off runs from commit b001d34 on were made on it. The outline that 54% gives from its synthesis (49,798 cells, about 8,700 um2 after the scan flop swap, with 1,890 um2 of macros) is fixed: a die of 201.96 x 100.98 um (20,394 um2) around a core of 199.80 x 98.82 um. From here on an RTL change needs a reason from a sign-off report, a review finding or a failing test.
 
 Speed grade hme_fast
 --------------------
@@ -473,24 +473,24 @@ Revision 2 changes one function and the ID. At revision 1, ``done_pulse`` in the
 
 ``rtl/`` and ``tb/`` stay as released. The change is the patch ``eco/rev2_rtl.patch`` and the bench's change ``eco/rev2_bench.patch``, which make applies to copies under ``build/hme_rev2/``, and ``hme_rev2.json`` names those copies (review finding R38). ``make rev2-synth`` synthesizes the revision-2 RTL, which sign-off takes as the reference netlist.
 
-``hme_rev2`` is revision 2 made in metal on ``hme_spare_recovery``'s final database: no cell is added, removed, moved, resized or swapped, fill included, and only wires and vias of M1 to M4 change. There is no recovery after it, since a Vt swap is a base-layer change. The patch ``eco/rev2_metal.txt`` is written by hand from a comparison of the revision-2 synthesis with the base netlist, because no tool computes a functional patch. It names each spare used and each pin connected or cut, and uses nine spares of three islands:
+``hme_rev2`` is revision 2 made in metal on ``hme_spare_recovery``'s final database: no cell is added, removed, moved, resized or swapped, fill included, and only wires and vias of M1 to M4 change. There is no recovery after it, since a Vt swap is a base-layer change. The patch ``eco/rev2_metal.txt`` is written by hand from a comparison of the revision-2 synthesis with the base netlist, because no tool computes a functional patch. It names each spare used and each pin connected or cut. On the base of the mended RTL it uses 17 spares of four islands:
 
 .. list-table::
    :header-rows: 1
 
    * - Change
-     - Spares
+     - Spares and base gates
      - Logic
    * - BUSY's OR
-     - ``spare_06``: two INVx1 and the AOI22x1
-     - busy_bus's D becomes the old D or (capture and ``ctu_event``), inverted twice
+     - ``spare_05``: a NAND2x1 into two inputs of busy_bus's AO332
+     - busy_bus's D becomes the old D or (capture and ``ctu_event``), with the capture net left as it is
    * - ID decode
-     - ``spare_05``: NOR2x1 and a NAND2x1
-     - id_miss, low only when ID is read, rebuilt from the decoder's own terms
-   * - ID bits 8 and 9
-     - ``spare_15``: two INVx1 and two NAND2x1
-     - at the inputs of the read multiplexer's last gates for bits 8 and 9
+     - ``spare_05``: a NOR2x1 and a NAND2x1, and a tie-high on one input of the base's id_miss OR3
+     - a copy of id_miss, low only when ID is read, rebuilt from the decoder's own terms, while the base's id_miss is held at 1
+   * - ID bits 8, 9, 16, 18, 19, 22, 27 and 30
+     - ``spare_05``, ``spare_14``, ``spare_15`` and ``spare_25``: a NAND2 or AOI/OAI and an inverter for each bit that reads id_miss
+     - bit 8 drops id_miss and reads 0 for ID, bit 9 takes the copy and reads 1, and the six other bits that read id_miss take the copy
 
-Synthesis folds the ID into the read multiplexer of ``ahb_hrdata``, so the version field is changed at those gates, not at a constant. The base's own id_miss net runs on M5 and M6, and every net that the patch touches is routed again as a whole, so the patch rebuilds the term from nets on M1 to M4 instead.
+Synthesis folds the ID into the read multiplexer of ``ahb_hrdata``, so the version field is changed at those gates, not at a constant. The base's AND3 for bit 8 and its id_miss net run on M5, and every net that the patch touches is routed again as a whole, so the patch holds that id_miss at 1 and gives the other readers a copy built from nets on M1 to M4.
 
 The metal ECO stage (``make rev2-final``) reads the base's routed database, lifts dont_touch from exactly the spares that the patch uses, applies the patch (``eco/metal_patch.tcl``), and writes the patched DEF with the touched nets unrouted. In a scratch session from that DEF every other net becomes a special net with its wires as fixed shapes, so that the router cannot move them, and the touched nets are routed on M2 to M4 (``flow/eco_route.tcl``). Their wiring is then spliced into the patched DEF (``flow/eco_splice.py``), so every other net keeps its text byte for byte, and the stage writes the final DEF, database and netlist and lists the cells and nets that it touched (review finding R43). Sign-off's frozen check holds the base layers, the ports, pins and outline, and V4 to V8 and M5 to M9, and its count of rerouted nets must equal the patch's.
