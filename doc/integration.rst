@@ -3,7 +3,7 @@ Laugharne-HME integration notes
 
 hme is one flat ASAP7 macro of 201.96 x 100.98 um that runs the hash block-matching engine of one encoder core at 1.125 GHz. Its faster grade ``hme_fast`` runs the same design at 1.2 GHz in the same outline, the compact derivative ``hme_compact`` runs it in 80% of the area, the low-power grade ``hme_lp`` gates the clocks of its held registers in hme's outline, and ``hme_spare`` carries spare cells on which revision 2 (``hme_rev2``) is made in metal. A section for each says what differs. The chip places four engines, each abutting its hash-table manager on the south edge. The function and the port behaviour are on the interface page, and the design itself in the specification.
 
-Unless another run is named, the figures come from the release runs of releases 1.0 and 1.1, which gave hme the same figures, as their run records show.
+Unless another run is named, the figures come from the recording runs of every level on the mended RTL (the run record of the port faults). No release run has been made of this state.
 
 Views
 -----
@@ -254,7 +254,7 @@ The recovery swaps cells off the clock network to the next slower flavour where 
 The faster grade hme_fast
 -------------------------
 
-``hme_fast`` is the same block with ``clk`` at 1.2 GHz (833 ps), and it drops into the same place as hme. Its outline, its pins with their places and layers, its M8 and M9 power pins and its abstract's obstructions are hme's, and so are the function, the modes, the resets, the scan chains and the port budgets as delays outside the block. The macro and its Liberty cell are both named ``hme``, so a chip takes one grade or the other. ``make handoff`` writes the faster grade's views into ``build/handoff_hme_fast/`` (``hme_fast.gds``, ``.lef``, ``.v``, ``.def``, ``.spef`` and ``hme_fast_SS.lib`` to ``hme_fast_FF.lib``) and its SDCs into ``constraints/handoff/hme_fast_MODE_CORNER.sdc``, from its recovered database. The figures below come from the faster grade's run record and from the final clock report of its recovered layout.
+``hme_fast`` is the same block with ``clk`` at 1.2 GHz (833 ps), and it drops into the same place as hme. Its outline, its pins with their places and layers, its M8 and M9 power pins and its abstract's obstructions are hme's, and so are the function, the modes, the resets, the scan chains and the port budgets as delays outside the block. The macro and its Liberty cell are both named ``hme``, so a chip takes one grade or the other. ``make handoff`` writes the faster grade's views into ``build/handoff_hme_fast/`` (``hme_fast.gds``, ``.lef``, ``.v``, ``.def``, ``.spef`` and ``hme_fast_SS.lib`` to ``hme_fast_FF.lib``) and its SDCs into ``constraints/handoff/hme_fast_MODE_CORNER.sdc``, from its recovered database. The figures below come from the recording runs of the mended RTL (the run record of the port faults) and from the final clock report of the faster grade's recovered layout.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +328,7 @@ The 361 south pins that face the hash-table manager (window input, insert, reque
 
 The exact places are in ``build/hme_compact/pin_plan.tcl`` and in the abstract. The 109 west pins keep hme's order and layers, spread at about 0.436 um from y = 4.2 to 51.3 um, with ``clk`` at y = 41.7 um. The power pins keep hme's widths, pitch and offset from the south-west corner: M9 straps every 21.6 um and M8 straps every 10.8 um, so the chip's straps that feed hme line up with the derivative's over its smaller area.
 
-The figures below come from the derivative's run record and from the final clock report of its recovered layout.
+The figures below come from the recording runs of the mended RTL (the run record of the port faults) and from the final clock report of the derivative's recovered layout.
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +371,7 @@ The hand-off SDCs and timing views carry the derivative's own insertion, within 
 The low-power grade hme_lp
 --------------------------
 
-``hme_lp`` is hme with clock gates that synthesis inserted at the enables of its held registers. Its function, RTL, outline, pins with their places and layers, power pins, modes, resets, scan chains and port budgets are hme's, and the macro and its Liberty cell are named ``hme``, so it drops into hme's place in the chip. ``make handoff`` writes its views into ``build/handoff_hme_lp/`` (``hme_lp.gds``, ``.lef``, ``.v``, ``.def``, ``.spef`` and ``hme_lp_SS.lib`` to ``hme_lp_FF.lib``) and its SDCs into ``constraints/handoff/hme_lp_MODE_CORNER.sdc``, from its recovered database. The figures below come from its run record and from the final clock report of its recovered layout.
+``hme_lp`` is hme with clock gates that synthesis inserted at the enables of its held registers. Its function, RTL, outline, pins with their places and layers, power pins, modes, resets, scan chains and port budgets are hme's, and the macro and its Liberty cell are named ``hme``, so it drops into hme's place in the chip. ``make handoff`` writes its views into ``build/handoff_hme_lp/`` (``hme_lp.gds``, ``.lef``, ``.v``, ``.def``, ``.spef`` and ``hme_lp_SS.lib`` to ``hme_lp_FF.lib``) and its SDCs into ``constraints/handoff/hme_lp_MODE_CORNER.sdc``, from its recovered database. The figures below come from the recording runs of the mended RTL (the run record of the port faults) and from the final clock report of its recovered layout.
 
 There are 323 inserted gates with 3 to 16 registers each, 4,473 registers in all. 310 of them drive their registers directly, and 13 whose registers lie far apart drive one or two tree buffers. Their test enables join the ``scan_en`` tree like those of the RTL's gates, so with ``scan_en`` high every gate is open, every register is clocked, and the nine chains shift at 200 MHz as in hme. The chains, their order and their lengths are hme's. An ATPG tool must read the gates' test enables as held high in shift. In mode ``func`` ``scan_en`` is held low by case analysis as before.
 

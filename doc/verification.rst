@@ -24,11 +24,11 @@ Testbench runs
    * - ``flat_stall``
      - A late response and a 5,000-cycle match-stream stall with flat CTUs behind, then a sweep that retires a CTU's last request at twelve offsets around the next CTU's last step.
    * - ``timeout``
-     - Two unanswered requests in a row. Each is retired with ERR.TIMEOUT 4,096 cycles after it becomes the oldest, so the marked match entry leaves at least 8,192 cycles after the last response beat, and every CTU completes. Then the one request of case ``flat`` gets no last beat. Instead one beat of a single kind is taken every 3,000 cycles: a beat one identifier behind it (ERR.STALE), a beat with neither candidate nor last mark, or, after four candidates, a fifth (ERR.EXTRA). The request must still time out 4,096 cycles after it became the oldest, ERR.TIMEOUT must not read 1 before then and must read 1 within 64 ``hclk`` cycles after, the CTU and the three behind it complete, and the beat after the timeout sets ERR.ORPHAN. Then the last beat of a lone request is taken 4,096 cycles after the request, which is in time, and in a second CTU 4,097 cycles after it, which must give ERR.TIMEOUT and ERR.ORPHAN. Two workload CTUs follow. On the released RTL each beat restarted the count, so the request was held until 4,096 cycles after the last one. The boundary pair passed there, but it failed on copies of the current RTL whose timeout fires one cycle early or late, which the first part of the run does not notice.
+     - Two unanswered requests in a row. Each is retired with ERR.TIMEOUT 4,096 cycles after it becomes the oldest, so the marked match entry leaves at least 8,192 cycles after the last response beat, and every CTU completes. Then the one request of case ``flat`` gets no last beat. Instead one beat of a single kind is taken every 3,000 cycles: a beat one identifier behind it (ERR.STALE), a beat with neither candidate nor last mark, or, after four candidates, a fifth (ERR.EXTRA). The request must still time out 4,096 cycles after it became the oldest, ERR.TIMEOUT must not read 1 before then and must read 1 within 64 ``hclk`` cycles after, the CTU and the three behind it complete, and the beat after the timeout sets ERR.ORPHAN. Then the last beat of a lone request is taken 4,096 cycles after the request, which is in time, and in a second CTU 4,097 cycles after it, which must give ERR.TIMEOUT and ERR.ORPHAN. Two workload CTUs follow. The boundary pair fails on a timeout one cycle early or late, which the first part of the run does not notice.
    * - ``core_reset``
-     - Core resets in mid-traffic, during a control write, during a long ``ins_ready`` stall and for two cycles between ``hclk`` edges, each followed by an access on every port and a checked CTU. Then nine resets at every other ``clk`` phase of the status refresh, each in the second of two CTUs, with STATUS and CTUS read in pairs during the reset: a snapshot of the busy core must not show BUSY at 0 while CTUS is not 0. Then ten core resets of 2 to 11 ``clk`` cycles, with ``rst_n`` falling and rising at varied points of the ``clk`` cycle and of the traffic. A beat waits in turn at the window, response, insert, request and match port, the last three with their ready held low. At every ``clk`` edge from the fifth after the fall to the fourth after the rise, ``win_ready``, ``rsp_ready``, ``ins_valid``, ``req_valid`` and ``mat_valid`` must be low and no beat may be taken. Two workload CTUs then pass against the model, with the counters and ERR. On the released RTL a ready or valid was still high at the fifth edge in every reset, and 14 beats were taken in reset.
+     - Core resets in mid-traffic, during a control write, during a long ``ins_ready`` stall and for two cycles between ``hclk`` edges, each followed by an access on every port and a checked CTU. Then nine resets at every other ``clk`` phase of the status refresh, each in the second of two CTUs, with STATUS and CTUS read in pairs during the reset: a snapshot of the busy core must not show BUSY at 0 while CTUS is not 0. Then ten core resets of 2 to 11 ``clk`` cycles, with ``rst_n`` falling and rising at varied points of the ``clk`` cycle and of the traffic. A beat waits in turn at the window, response, insert, request and match port, the last three with their ready held low. At every ``clk`` edge from the fifth after the fall to the fourth after the rise, ``win_ready``, ``rsp_ready``, ``ins_valid``, ``req_valid`` and ``mat_valid`` must be low and no beat may be taken. Two workload CTUs then pass against the model, with the counters and ERR.
    * - ``fabric_reset``
-     - Fabric resets in mid-traffic and during a control write, an AHB-Lite transfer in the first cycle after the reset, and ENABLE back at 0 until it is written. Then sixteen resets of one and two ``hclk`` cycles at each phase of the status refresh, each with an unsolicited response beat in its first cycle: ERR.ORPHAN must arrive within 64 ``hclk`` cycles, and STATUS must settle at ready and idle. Then a sweep over a control transfer, described below. Last, six windows are offered back to back, with CTRL 0x3 (a CTU of case ``mixed``, six times) and then 0x7 (case ``workload``). A fabric reset of 2,600 and then 3,700 ``hclk`` cycles starts 120 and 470 beats into the first window while the others stay offered. The CTU in progress must complete against the model, its marked entry within 1,024 cycles plus the response latency after its last window beat. Beat 0 of the next window must be refused from the sixth ``clk`` edge after the first ``hclk`` edge of the reset until ENABLE is written, 3,000 ``clk`` cycles after ``hresetn`` rises, and the five windows must then complete. The released RTL took five further windows in each reset while ``hresetn`` was low.
+     - Fabric resets in mid-traffic and during a control write, an AHB-Lite transfer in the first cycle after the reset, and ENABLE back at 0 until it is written. Then sixteen resets of one and two ``hclk`` cycles at each phase of the status refresh, each with an unsolicited response beat in its first cycle: ERR.ORPHAN must arrive within 64 ``hclk`` cycles, and STATUS must settle at ready and idle. Then a sweep over a control transfer, described below. Last, six windows are offered back to back, with CTRL 0x3 (a CTU of case ``mixed``, six times) and then 0x7 (case ``workload``). A fabric reset of 2,600 and then 3,700 ``hclk`` cycles starts 120 and 470 beats into the first window while the others stay offered. The CTU in progress must complete against the model, its marked entry within 1,024 cycles plus the response latency after its last window beat. Beat 0 of the next window must be refused from the sixth ``clk`` edge after the first ``hclk`` edge of the reset until ENABLE is written, 3,000 ``clk`` cycles after ``hresetn`` rises, and the five windows must then complete.
    * - ``ahb``
      - Every register, W1C, refused writes, unmapped, misaligned and non-word accesses, IDLE and BUSY transfers, and a write followed by a read.
    * - ``frame``
