@@ -37,3 +37,11 @@ set spare_mix {
 # they lie in hme's routing.
 set macro_pin_depth 0.024
 set macro_pin_via_keepout 0.1
+
+# Power grid
+# M7 straps under every M8 strap, as in hme_fast, not only under the M9
+# straps. The worst drop lies at the centre of u_colst0, which shares the
+# M7 straps 21.6 um apart with the clock and logic cells in the channels
+# beside it. There the drop moved by up to 0.02 points from one layout of
+# hme's netlist to the next, across the grade's own bar of 2.51%.
+set m7_pitch 10.8
