@@ -21,11 +21,12 @@ connect  _087311_/A3             rev2_slot1_busy_or_event
 
 # ID read decode
 # The base's id_miss (_052557_) runs on M5, so it is rebuilt in island
-# spare_05 from the decoder's terms (_052513_ gives index bit 1 or 2,
-# _052502_ index bit 3 or no read phase) and index bit 0.
+# spare_05 from the decoder's terms (_052513_ gives index bit 1 or 2, and
+# the net on id_miss's own B input index bit 3 or no read phase) and index
+# bit 0.
 use      spare_05_nor_0 spare_05_nand_1
 connect  spare_05_nor_0/A        _052513_/Y
-connect  spare_05_nor_0/B        _052502_/Y
+connect  spare_05_nor_0/B        _052557_/B
 connect  spare_05_nor_0/Y        rev2_index_low
 connect  spare_05_nand_1/A       rev2_index_low
 connect  spare_05_nand_1/B       u_regs.read_index[0]$_DFF_P_/QN

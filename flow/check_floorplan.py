@@ -40,7 +40,8 @@ def read_def(path):
         layers = set(re.findall(r"\+ LAYER (\S+)", block))
         place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block)
         position = (float(place.group(1)) / units, float(place.group(2)) / units) if place else None
-        pins.append((name, use.group(1) if use else "SIGNAL", layers, position))
+        shapes = tuple(sorted(re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block)))
+        pins.append((name, use.group(1) if use else "SIGNAL", layers, position, shapes))
 
     rows = []
     for x, y, count, step in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
@@ -96,9 +97,10 @@ def main():
         reference_die, _, reference_pins, _, _, _ = read_def(args.same_outline)
         check("same outline", die == reference_die, f"{die_width:.2f} x {die_height:.2f} um against {args.same_outline}")
         def places(pin_list):
-            return {(name, use, tuple(sorted(layers)), position) for name, use, layers, position in pin_list}
+            return {(name, use, tuple(sorted(layers)), position, shapes) for name, use, layers, position, shapes in pin_list}
         differing = sorted({pin[0] for pin in places(reference_pins) ^ places(pins)})
-        check("same pins", not differing, f"{len(pins)} pins at the same places and on the same layers, {len(differing)} differ {differing[:3]}")
+        check("same pins", not differing,
+              f"{len(pins)} pins, power pins included, at the same places and with the same shapes and layers, {len(differing)} differ {differing[:3]}")
     else:
         target = settings["target_utilization"]
         check("utilization", abs(utilization - target) <= 0.02,
@@ -179,7 +181,7 @@ def main():
         _, _, reference_pins, _, _, _ = read_def(args.manager_pins)
         manager_groups = [group for group in SOUTH_GROUPS if group not in settings.get("south_moved_groups", [])]
         def facing(pin_list):
-            return {(name, use, tuple(sorted(layers)), position) for name, use, layers, position in pin_list
+            return {(name, use, tuple(sorted(layers)), position) for name, use, layers, position, _ in pin_list
                     if any(name.startswith(group + "_") for group in manager_groups)}
         reference_facing = facing(reference_pins)
         differing = sorted({pin[0] for pin in reference_facing ^ facing(pins)})

@@ -7,7 +7,10 @@
 # free-running registers, so some spare flops there hang 50 to 110 um from
 # their leaf buffer and are clocked up to about 35 ps after the latest
 # register. A patch that uses one of them times it. Joining mid-tree nets
-# instead clocked them up to 110 ps early.
+# instead clocked them up to 110 ps early. At the far end of such a wire the
+# clock's slew reached 60.5 ps at TT, over the limit of 60 ps, so a flop
+# farther than spare_clock_buffer_distance from its leaf buffer gets a clock
+# buffer of its own beside it.
 
 proc detach_spare_flops {} {
     set detached {}
@@ -22,6 +25,8 @@ proc detach_spare_flops {} {
 
 proc attach_spare_flops {detached} {
     set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set far_flops {}
 
     # Leaf nets of each root, down through buffers and inverters only, so
     # that no spare flop lands behind a clock gate
@@ -63,6 +68,21 @@ proc attach_spare_flops {detached} {
         }
         if {$best eq ""} { error "no leaf of $root for $name" }
         [$inst findITerm CLK] connect [lindex $best 1]
+        if {[lindex $best 0] > $::spare_clock_buffer_distance * $micron} {
+            lappend far_flops $inst
+        }
     }
     puts "spare flops: [dict size $detached] joined to leaf nets"
+
+    # A clock buffer beside each far flop
+    set index 0
+    foreach inst $far_flops {
+        lassign [$inst getLocation] x y
+        set buffer [insert_buffer -buffer_cell $::spare_clock_buffer -load_pins [get_pins [$inst getName]/CLK] \
+            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+            -buffer_name far_flop_clock_$index -net_name far_flop_clock_$index]
+        set_dont_touch $buffer
+        incr index
+    }
+    puts "spare flops: $index far from their leaf buffer got a clock buffer"
 }

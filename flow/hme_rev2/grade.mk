@@ -5,6 +5,9 @@
 DESIGN_FILE := hme_rev2.json
 REV2_PATCHES := eco/rev2_rtl.patch $(wildcard eco/rev2_bench.patch)
 FIXED_PLAN := flow/hme_outline.tcl
+
+# The base's settings, so that make rev2-grid-drop builds the base's grid
+GRADE_SETTINGS := flow/hme_spare/settings.tcl
 HANDOFF := build/handoff_hme_rev2
 
 # The metal-only ECO that makes revision 2 on hme_spare's recovered base

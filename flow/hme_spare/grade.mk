@@ -1,6 +1,6 @@
 # hme_spare, hme at revision 1 with islands of spare cells in its base
-# layers: hme's RTL, clock, SDCs, outline, pins and grid, with spare cells
-# placed after the scan stitch
+# layers: hme's RTL, clock, SDCs, outline, pins and power pins, with spare
+# cells placed after the scan stitch and M7 straps as in hme_fast
 
 DESIGN_FILE := hme_spare.json
 GRADE_SETTINGS := flow/hme_spare/settings.tcl
@@ -18,6 +18,6 @@ FLOORPLAN_CHECK := --same-outline build/hme/6_place.def
 # The hand-off lists every spare cell.
 SPARE_LIST := 1
 
-# hme's own figure: the spares draw no more than the chip's share of the
-# 3% per rail that hme took.
+# hme's own figure, so that the chip's grid above the spare base keeps at
+# least the share of the 3% per rail that hme leaves it
 IR_LIMIT_PERCENT := 2.51

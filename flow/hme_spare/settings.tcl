@@ -29,6 +29,13 @@ set spare_mix {
     {flop SDFHx1_ASAP7_75t_R 1}
 }
 
+# Spare flop clocks
+# A spare flop joins the nearest leaf net of its clock after the tree is
+# built. One that lies farther than this from the leaf buffer, as some do in
+# the west, gets a clock buffer of its own (flow/spare_clocks.tcl).
+set spare_clock_buffer_distance 60.0
+set spare_clock_buffer BUFx4_ASAP7_75t_L
+
 # Floorplan
 # With the spares in place, the router landed vias to three pins of u_cand1
 # 36 nm inside its edge, 12 nm from the register file's own M4 supply
@@ -39,9 +46,9 @@ set macro_pin_depth 0.024
 set macro_pin_via_keepout 0.1
 
 # Power grid
-# M7 straps under every M8 strap, as in hme_fast, not only under the M9
-# straps. The worst drop lies at the centre of u_colst0, which shares the
-# M7 straps 21.6 um apart with the clock and logic cells in the channels
-# beside it. There the drop moved by up to 0.02 points from one layout of
-# hme's netlist to the next, across the grade's own bar of 2.51%.
+# M7 straps every 10.8 um, as in hme_fast, between the M9 straps as well as
+# under them. The worst drop lies at the centre of u_colst0, which shares
+# the M7 straps under the M9 straps, 21.6 um apart, with the clock and
+# logic cells in the channels beside it. With hme's grid every layout of
+# the spare base read 2.520 to 2.526% there, over the grade's own bar.
 set m7_pitch 10.8
