@@ -1,7 +1,7 @@
 Laugharne-HME design review
 ===========================
 
-The plan was reviewed against the requirements before any design work, again later for cases of ordering, slots and resets, once more for the faster grade ``hme_fast`` (R17 to R21), and for the compact derivative ``hme_compact`` (R22 to R29), for the low-power grade ``hme_lp`` (R30 to R37), and for the spare-cell base ``hme_spare`` and the metal-only revision ``hme_rev2`` (R38 to R43, with R44 and R45 from the review of revision 2's RTL patch by an engineer who had no part in it). Each row gives the case that failed on the plan as first written, how the design now handles it, and the test or run that shows it. The tests are runs of the top-level testbench (``+test=NAME``) unless another script is named.
+The plan was reviewed against the requirements before any design work, again later for cases of ordering, slots and resets, once more for the faster grade ``hme_fast`` (R17 to R21), and for the compact derivative ``hme_compact`` (R22 to R29), for the low-power grade ``hme_lp`` (R30 to R37), and for the spare-cell base ``hme_spare`` and the metal-only revision ``hme_rev2`` (R38 to R43, with R44 and R45 from the review of revision 2's RTL patch by an engineer who had no part in it), and R46 for the spare base's denser M7 grid. Each row gives the case that failed on the plan as first written, how the design now handles it, and the test or run that shows it. The tests are runs of the top-level testbench (``+test=NAME``) unless another script is named.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,7 @@ The plan was reviewed against the requirements before any design work, again lat
    * - R19
      - Release 1.0 leaves the chip's grid 0.49% of the 3% per rail at 79.4 mW. Scaled to about 85 mW, the chip's share is about 0.52%, and the block's own drop, scaled from 1.0's 2.51%, is about 2.68%, so the two add up to more than the 3%.
      - serious
-     - The faster grade has M7 straps at 10.8 um under every M8 strap, twice as many as hme, with the M8 and M9 straps and pins unchanged. The project holds its own drop to 2.48%, and the integration notes give the chip's share for each grade.
+     - The faster grade has M7 straps every 10.8 um, between the M9 straps as well as under them, twice as many as hme, with the M8 and M9 straps and pins unchanged. The project holds its own drop to 2.48%, and the integration notes give the chip's share for each grade.
      - ``make fast-ir-check`` on sign-off's IR figure of ``hme_fast``, which failed once on hme's own report (2.51%); the integration notes.
    * - R20
      - A change for the faster grade in a file that hme builds from (RTL, ``flow/settings.tcl``, the synthesis script or ``constraints/func.sdc``) changes hme's netlist, so its final DEF no longer equals the release's, and only a whole sign-off would show it.
@@ -237,3 +237,8 @@ The plan was reviewed against the requirements before any design work, again lat
      - minor
      - The interface page states that CTUs count from the release of the core reset. The bench counts from five edges after ``rst_n`` rises and drops a pending comparison across any reset.
      - The revision-2 bench's core_reset run, which passes with the check active.
+   * - R46
+     - The spare base's M7 straps every 10.8 um were said to stand under every M8 strap, but M7 runs across M8, so the new straps stand between the M9 straps. ``make rev2-grid-drop`` built hme's grid again on revision 2's database, since hme_rev2 read no settings of the base. The floorplan check compared the power pins' places and layers but not their shapes, so a copy of the spare base's placed DEF with one M8 strap of VDD moved by 5.4 um, and one of M9 by 10.8 um, passed, and nothing held the drop-in claim that the grid change leans on.
+     - minor
+     - The documents and settings say that the straps stand every 10.8 um, between the M9 straps as well as under them. hme_rev2 reads the spare base's settings. The floorplan check compares every pin's shapes with hme's placed DEF.
+     - ``make spare-check-floorplan``, which failed once on a copy with one M8 shape of VDD moved by 5.4 um; the recording runs of hme_spare, its recovery and hme_rev2 (the run record of the spare base's drop).

@@ -431,36 +431,38 @@ An island holds two INVx1, two NAND2x1, a NOR2x1, a BUFx2, an AOI22x1, an OAI21x
      - hme_spare
    * - Cells placed; cell area; utilization
      - 57,445; 9,365 um2; 57.0%
-     - 58,866; 9,532 um2; 57.8%
+     - 58,873; 9,554 um2; 58.0%
    * - Setup at SS in func; hold at FF
      - +33.4 ps; +6.0 ps
-     - +88.5 ps; +5.4 ps
+     - +97.9 ps; +6.5 ps
    * - ``clk`` insertion, mean at SS, TT and FF (final clock report)
      - 233.1, 173.4 and 140.7 ps
-     - 237.8, 176.6 and 142.9 ps
+     - 238.3, 177.1 and 143.3 ps
    * - ``clk`` skew at SS (final clock report)
      - 19.1 ps
-     - 25.5 ps, set by the spare flops
+     - 64.2 ps, set by the five spare flops with a clock buffer of their own
    * - Port registers against the mean arrival, worst at any corner
      - 8.3 ps, limit 44.45 ps
-     - 11.1 ps, limit 44.45 ps
+     - 12.3 ps, limit 44.45 ps
    * - Worst clock-pin slew (sign-off)
      - 27.7 ps at TT
-     - 58.7 ps, at a spare flop
+     - 54.2 ps, at a spare flop
    * - Power at TT, workload activity
      - 80.2 mW
-     - 81.2 mW
+     - 81.3 mW
    * - Block's static IR drop, worst rail, every M9 strap fed
      - 2.509%
-     - 2.522%
+     - 1.996%
    * - Standard-cell leakage at SS, before and after recovery
      - 304 and 185 uW
-     - 338 and 187 uW
+     - 342 and 183 uW
    * - SLVT, LVT and RVT after recovery
      - 1.7%, 5.3% and 93.1%
-     - 1.7%, 3.2% and 95.1%
+     - 1.5%, 3.1% and 95.4%
 
-The spare flops stand where the west of the core has few free-running registers, so some hang on a leaf net far from its buffer. The latest is clocked 18 ps after the mean arrival at SS, which sets the larger skew and the slowest clock pin. The registers on port paths are not affected.
+The spare flops stand where the west of the core has few free-running registers, so some hang on a leaf net far from its buffer. The five that lie more than 60 um from it have a clock buffer of their own beside them, which keeps their clock's slew within the limit, and they are clocked up to 57 ps after the mean arrival at SS. They set the larger skew. The registers on port paths are not affected.
+
+The spare base's grid has M7 straps every 10.8 um, between the M9 straps as well as under them, where hme's has them only under the M9 straps. Its own drop of 2.00% at 81.3 mW leaves the chip 1.00% of the 3% per rail, and hme's share of 0.49%, scaled to the spare base's power, is 0.50%.
 
 The next metal ECO
 ^^^^^^^^^^^^^^^^^^

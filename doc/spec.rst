@@ -298,7 +298,7 @@ Port registers must reach within 41.6 ps of the mean clock arrival, which is 5% 
 Power grid
 ^^^^^^^^^^
 
-Release 1.0 leaves the chip's grid and bumps 0.49% of the 3% per rail, at its 79.4 mW. Their share of the drop grows in proportion to the power, to about 0.52% at the faster grade's, so the block's own static drop is held to 2.48% and not to the 3% limit (review finding R19). The faster grade therefore has twice the M7 straps, at 10.8 um under every M8 strap, while the M8 and M9 straps and pins stay as they are. The M7 straps carry the current from M8 down to the M6 mesh. ``make grid-drop GRID_DB=build/hme/final.odb`` reads 2.37% on VDD and 3.03% on VSS at 102 mW with hme's grid, by the layout tool's own analysis at the slow corner, and ``make fast-grid-drop`` on the same database reads 1.72% and 2.20% with the faster grade's grid at 109 mW.
+Release 1.0 leaves the chip's grid and bumps 0.49% of the 3% per rail, at its 79.4 mW. Their share of the drop grows in proportion to the power, to about 0.52% at the faster grade's, so the block's own static drop is held to 2.48% and not to the 3% limit (review finding R19). The faster grade therefore has twice the M7 straps, every 10.8 um between the M9 straps as well as under them, while the M8 and M9 straps and pins stay as they are. The M7 straps carry the current from M8 down to the M6 mesh. ``make grid-drop GRID_DB=build/hme/final.odb`` reads 2.37% on VDD and 3.03% on VSS at 102 mW with hme's grid, by the layout tool's own analysis at the slow corner, and ``make fast-grid-drop`` on the same database reads 1.72% and 2.20% with the faster grade's grid at 109 mW.
 
 Compact derivative hme_compact
 ------------------------------
@@ -425,7 +425,7 @@ It has its own design file (``hme_lp.json``), settings (``flow/hme_lp/settings.t
 Spare-cell base hme_spare
 -------------------------
 
-``hme_spare`` is hme at revision 1 with spare cells in its base layers, so that a change of function after tape-out can be made in metal alone. It has hme's RTL, design data, clocks, modes, uncertainties, port budgets, macros, outline, pins and power grid, and its leakage recovery ``hme_spare_recovery`` is the base that a chip takes. Its cells, places, fill and Vt are the base layers of every later metal revision.
+``hme_spare`` is hme at revision 1 with spare cells in its base layers, so that a change of function after tape-out can be made in metal alone. It has hme's RTL, design data, clocks, modes, uncertainties, port budgets, macros, outline, pins and power pins, and its leakage recovery ``hme_spare_recovery`` is the base that a chip takes. Its cells, places, fill and Vt are the base layers of every later metal revision.
 
 The spares stand in islands of one mix, placed after global placement and the scan stitch, one island in each tile of a grid of 20 x 20 um over the core, at the free place nearest the tile's centre. Any gate of a patch then finds every kind of spare within about 14 um in a straight line, and a wire of 25 um adds some 10 ps at SS. Islands keep the macros' halo and a band of 8 um in front of each register file's pin face and under it, because an island there crowded the wires into the register file's pins (the spare base's run record). Tiles that lie mostly over the macros find no place, so the core has 41 islands of 12 cells, 492 cells in all, about 0.9% of the placed cells.
 
@@ -460,11 +460,11 @@ The spares stand in islands of one mix, placed after global placement and the sc
      - D, SI and SE tied low
      - one more state bit, of the design's scan kind
 
-Every spare is RVT, the flavour that the recovery leaves the rest of the logic in. Its supplies are joined before the gates and ties are set dont_touch, since the grid connection passes dont_touch cells by (review finding R41). dont_touch keeps them through repair, and the leakage recovery leaves every dont_touch cell alone. The spare flops stay free of dont_touch, which would stop the tree builder, and outside the scan chains, so the chains are hme's (review finding R42). They are taken off their clock while the tree is built, because as sinks of the tree builder they raised the skew at SS from 9.4 to 16.1 ps and nearly tripled the hold buffers, and then each joins the leaf net whose buffer stands nearest on its own clock. A flop takes ``hclk`` where its island's tile holds a tenth or more of the ``hclk`` registers (3 islands) and ``clk`` elsewhere. The west of the core holds few free-running registers, so some spare flops there hang far from their leaf buffer, and the latest is clocked 18 ps after the mean arrival at SS in the routed layout. A patch that uses one of them times it.
+Every spare is RVT, the flavour that the recovery leaves the rest of the logic in. Its supplies are joined before the gates and ties are set dont_touch, since the grid connection passes dont_touch cells by (review finding R41). dont_touch keeps them through repair, and the leakage recovery leaves every dont_touch cell alone. The spare flops stay free of dont_touch, which would stop the tree builder, and outside the scan chains, so the chains are hme's (review finding R42). They are taken off their clock while the tree is built, because as sinks of the tree builder they raised the skew at SS from 9.4 to 16.1 ps and nearly tripled the hold buffers, and then each joins the leaf net whose buffer stands nearest on its own clock. A flop takes ``hclk`` where its island's tile holds a tenth or more of the ``hclk`` registers (3 islands) and ``clk`` elsewhere. The west of the core holds few free-running registers, so some spare flops there hang far from their leaf buffer. One that lies more than 60 um from it gets a clock buffer of its own beside it, since at the end of such a wire the clock's slew broke the limit of 60 ps at TT. Five do, and they are clocked up to 57 ps after the mean arrival at SS in the routed layout. A patch that uses one of them times it.
 
 ``make handoff`` writes ``hme_spare_spares.csv`` beside the views, with every spare's kind, master, place, clock and tie nets.
 
-It has its own design file (``hme_spare.json``), settings (``flow/hme_spare/settings.tcl``) and sign-off configurations, takes hme's outline from ``flow/hme_outline.tcl``, and builds into ``build/hme_spare/`` with ``make spare-TARGET``. The spares are placed by ``flow/spare_cells.tcl`` and joined to the tree by ``flow/spare_clocks.tcl``. Its static drop is held to hme's 2.51% (``make spare-ir-check``).
+It has its own design file (``hme_spare.json``), settings (``flow/hme_spare/settings.tcl``) and sign-off configurations, takes hme's outline from ``flow/hme_outline.tcl``, and builds into ``build/hme_spare/`` with ``make spare-TARGET``. The spares are placed by ``flow/spare_cells.tcl`` and joined to the tree by ``flow/spare_clocks.tcl``. Its static drop is held to hme's 2.51% (``make spare-ir-check``), so that the chip's grid above it keeps the share that hme leaves. The worst drop lies at the centre of ``u_colst0``, which shares the M7 straps under the M9 straps, 21.6 um apart, with the clock and logic cells in the channels beside it. With hme's grid every layout of the spare base read 2.520% to 2.526% there, against 2.509% for hme (the run record of the spare base's drop), so the spare base takes the faster grade's M7 straps every 10.8 um, between the M9 straps as well as under them. The M8 and M9 straps and pins stay hme's, and a metal revision changes only M1 to M4, so it never meets the added straps.
 
 Revision 2 and hme_rev2
 -----------------------

@@ -114,12 +114,12 @@ hme_rev2's frozen check against ``build/hme_spare_recovery/final.def`` passed 15
      - 2.510 -> 2.519%
      - the base's
 
-The left figure of each pair is release 1.4's release run. The recoveries keep setup between +23.5 and +27.4 ps. hme's tree builder now spends more skew (``clk`` skew 19.1 ps against 11.2 ps at SS in the final clock report), so hold repair inserted 1,990 buffers after the tree and 1,284 at global route, and the placed cells grew by 1,703 where synthesis added 100. That costs hme 0.8 mW and 106 um2. Bounding the tree's skew was not tried.
+The left figure of each pair is release 1.4's release run. The recoveries keep setup between +23.5 and +27.4 ps. hme's tree builder now spends more skew (``clk`` skew 19.1 ps against 11.2 ps at SS in the final clock report), so hold repair inserted 1,990 buffers after the tree and 1,284 at global route, and the placed cells grew by 1,703 where synthesis added 100. That costs hme 0.8 mW and 106 um2. Bounding the tree's skew was not tried here. The run record of the spare base's drop tried it later: it took 700 hold buffers out of hme but saved no power, and most of the added hold buffers pad the scan inputs of ``u_win``.
 
 What failed or is open
 ----------------------
 
-- The grade's own IR bar of hme's 2.51% fails on VSS at ``u_colst0`` on hme_spare (2.522%), its recovery (2.519%) and hme_rev2 (2.519%), as it did in release 1.4 by less. Sign-off's 3% passes. It stands in ``signoff/pending``, and no fix was tried.
+- The grade's own IR bar of hme's 2.51% fails on VSS at ``u_colst0`` on hme_spare (2.522%), its recovery (2.519%) and hme_rev2 (2.519%), as it did in release 1.4 by less. Sign-off's 3% passes. It stood in ``signoff/pending``, and no fix was tried here. The spare base's denser M7 grid later mended it (the run record of the spare base's drop).
 - No release run and no whole ``make signoff`` on a clean checkout were made of this state. The levels were built from the committed scripts in ``build/`` and signed off there, two at a time.
 - Revision 2's patch now uses 17 spares of islands 05, 14, 15 and 25, nearly all of 05 and 15, and makes id_miss's OR3 input constant, so stuck-at faults on it can no longer be tested. ``make rev2-patch-paths`` times only the spares, not the rewired base gates.
 - The timeout's exact cycle is held by the boundary pair of ``timeout`` alone, and the long fabric reset offers no beat 0 near the sixth edge after its start (the verification page).

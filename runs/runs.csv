@@ -64,7 +64,7 @@ signoff_hme_spare_a_09a0860,sign-off (hme_spare run A: V4 keep-out; spare flops 
 signoff_hme_spare_5f55702,sign-off (hme_spare run B: spare flops on leaf nets; recorded),36.9,0.0,7.0,0,0,9316,56393,5f55702,hme_spare.rst,79.61
 recovery_hme_spare_5f55702,recovery ECO sign-off (hme_spare_recovery; recorded),26.3,0.0,7.0,0,0,9316,56393,5f55702,hme_spare.rst,79.46
 metal_eco_hme_rev2,metal ECO (hme_rev2: 9 spares; 22 nets routed on M2 to M4 with 0 router violations),,,,,0,,,e42fcbe,hme_rev2.rst,
-signoff_hme_rev2_5f55702,sign-off (hme_rev2; frozen: 0 cells changed, 23 nets rerouted; recorded),26.3,0.0,7.0,0,0,9316,56393,5f55702,hme_rev2.rst,79.46
+signoff_hme_rev2_5f55702,"sign-off (hme_rev2; frozen: 0 cells changed, 23 nets rerouted; recorded)",26.3,0.0,7.0,0,0,9316,56393,5f55702,hme_rev2.rst,79.46
 release_b919cc7,sign-off (release 1.4; --release),34.5,0.0,6.9,0,0,11148,55742,b919cc7,release_1_4.rst,79.44
 recovery_release_b919cc7,recovery ECO sign-off (release 1.4; --release),25.7,0.0,6.9,0,0,11148,55742,b919cc7,release_1_4.rst,79.29
 release_hme_fast_b919cc7,sign-off (hme_fast; release 1.4; --release),58.8,0.0,5.3,0,0,11324,58293,b919cc7,release_1_4.rst,83.89
@@ -75,7 +75,7 @@ release_hme_lp_b919cc7,sign-off (hme_lp; release 1.4; --release),43.3,0.0,6.5,0,
 recovery_release_hme_lp_b919cc7,recovery ECO sign-off (hme_lp; release 1.4; --release),25.3,0.0,6.7,0,0,10712,50860,b919cc7,release_1_4.rst,72.36
 release_hme_spare_b919cc7,sign-off (hme_spare; release 1.4; --release),36.9,0.0,7.0,0,0,11205,56393,b919cc7,release_1_4.rst,79.61
 recovery_release_hme_spare_b919cc7,recovery ECO sign-off (hme_spare; release 1.4; --release),26.3,0.0,7.0,0,0,11205,56393,b919cc7,release_1_4.rst,79.46
-release_hme_rev2_b919cc7,sign-off (hme_rev2; frozen: 0 cells changed, 23 nets rerouted; release 1.4; --release),26.3,0.0,7.0,0,0,11205,56393,b919cc7,release_1_4.rst,79.46
+release_hme_rev2_b919cc7,"sign-off (hme_rev2; frozen: 0 cells changed, 23 nets rerouted; release 1.4; --release)",26.3,0.0,7.0,0,0,11205,56393,b919cc7,release_1_4.rst,79.46
 signoff_hme_8657db7,sign-off (mended ports; recorded),33.4,0.0,6.0,0,0,11254,57445,8657db7,port_faults.rst,80.24
 recovery_signoff_hme_8657db7,recovery ECO sign-off (mended ports; recorded),27.4,0.0,5.9,0,0,11254,57445,8657db7,port_faults.rst,79.96
 signoff_hme_fast_8657db7,sign-off (hme_fast; mended ports; recorded),40.5,0.0,7.2,0,0,11297,58233,8657db7,port_faults.rst,83.54
@@ -86,4 +86,15 @@ signoff_hme_lp_8657db7,sign-off (hme_lp; mended ports; recorded),42.0,0.0,4.8,0,
 recovery_signoff_hme_lp_8657db7,recovery ECO sign-off (hme_lp; mended ports; recorded),23.5,0.0,5.8,0,0,10743,51257,8657db7,port_faults.rst,73.11
 signoff_hme_spare_8657db7,sign-off (hme_spare; mended ports; recorded),88.5,0.0,5.4,0,0,11422,58866,8657db7,port_faults.rst,81.18
 recovery_signoff_hme_spare_8657db7,recovery ECO sign-off (hme_spare; mended ports; recorded),25.3,0.0,7.9,0,0,11422,58866,8657db7,port_faults.rst,80.78
-signoff_hme_rev2_8657db7,sign-off (hme_rev2; frozen: 0 cells changed, 39 nets rerouted; mended ports; recorded),25.3,0.0,7.9,0,0,11422,58866,8657db7,port_faults.rst,80.78
+signoff_hme_rev2_8657db7,"sign-off (hme_rev2; frozen: 0 cells changed, 39 nets rerouted; mended ports; recorded)",25.3,0.0,7.9,0,0,11422,58866,8657db7,port_faults.rst,80.78
+release_1_4_hme_rebuilt_3b28f94,power and IR checks only (hme of release 1.4 rebuilt bit for bit; 1978 hold buffers; drop 2.507%),,,,,,,,3b28f94,spare_drop.rst,79.44
+release_1_4_hme_spare_rebuilt_3b28f94,power and IR checks only (hme_spare of release 1.4 rebuilt bit for bit; 2128 hold buffers; drop 2.511%),,,,,,,,3b28f94,spare_drop.rst,79.61
+trial_hme_skew_10ps_2925f83,power and IR checks only (hme; tree skew bounded to 10 ps; 2569 hold buffers; drop 2.512%),71.3,,5.6,,0,,,2925f83,spare_drop.rst,80.26
+trial_hme_spare_skew_10ps_2925f83,power and IR checks only (hme_spare; tree skew bounded to 10 ps; drop 2.526%),85.0,,6.9,,0,,,2925f83,spare_drop.rst,80.84
+trial_hme_spare_untimed_tree_2925f83,power and IR checks only (hme_spare; tree built without regard to timing; drop 2.520%),65.7,,4.3,,0,,,2925f83,spare_drop.rst,80.84
+trial_hme_spare_m7_2925f83,power and IR checks only (hme_spare; M7 straps every 10.8 um; drop 1.995%),63.3,,6.4,,0,,,2925f83,spare_drop.rst,81.18
+trial_hme_spare_m7_skew_10ps_2925f83,power and IR checks only (hme_spare; M7 straps every 10.8 um and tree skew bounded to 10 ps; drop 1.996%),85.2,,6.6,,0,,,2925f83,spare_drop.rst,80.88
+signoff_hme_spare_967b2dc,sign-off (hme_spare and its recovery; M7 straps every 10.8 um; failed clock slew 60.5 ps at TT at spare_36_flop_0),,,,0,0,,,967b2dc,spare_drop.rst,
+signoff_hme_spare_3289349,sign-off (hme_spare; M7 straps every 10.8 um; far spare flops buffered; recorded),97.9,0.0,6.5,0,0,11443,58873,3289349,spare_drop.rst,81.33
+recovery_signoff_hme_spare_3289349,recovery ECO sign-off (hme_spare; M7 straps every 10.8 um; recorded),25.1,0.0,7.6,0,0,11443,58873,3289349,spare_drop.rst,80.90
+signoff_hme_rev2_3289349,"sign-off (hme_rev2; frozen: 0 cells changed, 39 nets rerouted; recorded)",25.1,0.0,7.6,0,0,11443,58873,3289349,spare_drop.rst,80.90

@@ -112,44 +112,44 @@ hme_recovery,synth_cells,49898
 hme_recovery,timed_endpoints,75944
 hme_recovery,wire_length_um,278883
 hme_rev2,bench_ctu_cycles,1152
-hme_rev2,cell_area_um2,9532.24
+hme_rev2,cell_area_um2,9553.53
 hme_rev2,core_area_um2,19744.2
 hme_rev2,die_area_um2,20393.9
 hme_rev2,excepted_endpoints,30660
 hme_rev2,exceptions,13
-hme_rev2,hold_slack_ns,0.00794
+hme_rev2,hold_slack_ns,0.00756
 hme_rev2,max_delays_ns,7.889
 hme_rev2,period_ns,0.889
-hme_rev2,power_mw,80.7827
-hme_rev2,setup_slack_ns,0.025323
+hme_rev2,power_mw,80.9026
+hme_rev2,setup_slack_ns,0.025093
 hme_rev2,synth_cells,49711
 hme_rev2,timed_endpoints,75944
-hme_rev2,wire_length_um,282329
+hme_rev2,wire_length_um,284501
 hme_spare,bench_ctu_cycles,1152
-hme_spare,cell_area_um2,9532.24
+hme_spare,cell_area_um2,9553.53
 hme_spare,core_area_um2,19744.2
 hme_spare,die_area_um2,20393.9
 hme_spare,excepted_endpoints,30660
 hme_spare,exceptions,13
-hme_spare,hold_slack_ns,0.005384
+hme_spare,hold_slack_ns,0.006504
 hme_spare,max_delays_ns,7.889
 hme_spare,period_ns,0.889
-hme_spare,power_mw,81.1807
-hme_spare,setup_slack_ns,0.088451
+hme_spare,power_mw,81.3335
+hme_spare,setup_slack_ns,0.097855
 hme_spare,synth_cells,49898
 hme_spare,timed_endpoints,75944
-hme_spare,wire_length_um,282027
+hme_spare,wire_length_um,284198
 hme_spare_recovery,bench_ctu_cycles,1152
-hme_spare_recovery,cell_area_um2,9532.24
+hme_spare_recovery,cell_area_um2,9553.53
 hme_spare_recovery,core_area_um2,19744.2
 hme_spare_recovery,die_area_um2,20393.9
 hme_spare_recovery,excepted_endpoints,30660
 hme_spare_recovery,exceptions,13
-hme_spare_recovery,hold_slack_ns,0.00794
+hme_spare_recovery,hold_slack_ns,0.007562
 hme_spare_recovery,max_delays_ns,7.889
 hme_spare_recovery,period_ns,0.889
-hme_spare_recovery,power_mw,80.7816
-hme_spare_recovery,setup_slack_ns,0.025323
+hme_spare_recovery,power_mw,80.9018
+hme_spare_recovery,setup_slack_ns,0.025088
 hme_spare_recovery,synth_cells,49898
 hme_spare_recovery,timed_endpoints,75944
-hme_spare_recovery,wire_length_um,282027
+hme_spare_recovery,wire_length_um,284198

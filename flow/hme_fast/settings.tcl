@@ -10,7 +10,7 @@ set register_file_input_buffers 1
 set port_register_limits {clk 41.6 hclk 100.0}
 
 # Power grid
-# M7 straps under every M8 strap, not only under the M9 straps, so the
+# M7 straps every 10.8 um, not only under the M9 straps, so the
 # current from the chip's M8 and M9 reaches the M6 mesh at twice as many
 # points. On hme's routed database, make fast-grid-drop read 27% less drop
 # with them than make grid-drop without, at 7% more power.
