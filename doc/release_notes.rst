@@ -12,13 +12,13 @@ The RTL was mended for three faults at the ports, which every variant and revisi
 
 The testbench's ``timeout``, ``core_reset`` and ``fabric_reset`` runs have new parts that fail on the RTL of release 1.4 and pass now. The route stage keeps M5 free along the register files' pin edges, since the new netlists left router faults at those pins. Revision 2's metal patch was written again for the new spare base and uses 17 spares, where release 1.4's used 9. The final DEFs differ from release 1.4's, so ``make signoff`` no longer runs ``make release-def``, which checks releases 1.0 to 1.4 on a checkout of commit 3b28f94, and release 1.4's metal patch stays beside the new one as ``eco/rev2_metal_release_1_4.txt``. The figures are in the README's table and the run record of the port faults.
 
-The spare base now has M7 straps every 10.8 um, between the M9 straps as well as under them, as hme_fast has. Its static drop and that of revision 2 fell from 2.52% to 2.00%, under the grade's own bar of hme's 2.51%, while the M8 and M9 straps and pins stay hme's. A spare flop that lies more than 60 um from its leaf buffer now has a clock buffer of its own, since the new routing took one such flop's clock slew over the limit. The run record of the spare base's drop gives the cause, the runs and the figures.
+The spare base now has M7 straps every 10.8 um, between the M9 straps as well as under them, as hme_fast has, while the M8 and M9 straps and pins stay hme's. Its static drop and that of revision 2 are 2.00%, under the grade's own bar of hme's 2.51%. A spare flop that lies more than 60 um from its leaf buffer has a clock buffer of its own. The run record of the spare base's drop gives the cause, the runs and the figures.
 
 Known limits
 ^^^^^^^^^^^^
 
 - No release run has been made of this state, and no whole ``make signoff`` on a clean checkout. The figures come from recording runs on a build of commit 8657db7, and those of hme_spare, its recovery and hme_rev2 on a build of commit 3289349.
-- hme draws 80.2 mW against 79.4 mW in release 1.4. About half of the difference is hold repair on the scan inputs of ``u_win`` between the branches of its two clock gates (1,685 buffers against 782). Bounding the tree's skew took hold buffers out but saved no power.
+- hme draws 80.2 mW against 79.4 mW in release 1.4. About half of the difference is hold repair (0.90 mW against 0.53 mW), and most of the added buffers pad the scan inputs of ``u_win`` between the branches of its two clock gates (1,685 against 782). Bounding the tree's skew took hold buffers out but saved no power.
 - Five spare flops are clocked up to 57 ps after the mean arrival at SS, behind their own clock buffers.
 - Revision 2's patch takes 17 spares, most of islands 05 and 15, and ties one input of id_miss's OR3 high, so stuck-at faults there can no longer be tested.
 - 148 of the 58,381 standard cells of hme_spare lie more than 25 um from a spare island.

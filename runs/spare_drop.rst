@@ -77,11 +77,11 @@ The record of the port faults put the extra power down to the tree: hme's ``clk`
      - 80.88 mW
      - 1.996%
 
-Skew is that of the final clock report, and for hme_spare it is set by the spare flops. Bounding the skew took 700 to 1,000 hold buffers out, but the tree grew 20 to 25 ps of insertion and more clock cells to do it, so hme's power did not fall and the drop rose. Neither tree brought hme_spare under the bar.
+Skew is that of the final clock report, and for hme_spare it is set by the spare flops. Bounding the skew took 700 to 1,000 hold buffers out, but the tree grew 20 to 25 ps of insertion to do it. hme's power stayed where it was, the spare base's fell by 0.34 mW, and the drop rose on both. Neither tree brought hme_spare under the bar.
 
-The hold buffers are not where the drop is. Of hme's 3,292, 1,685 pad the scan inputs of ``u_win`` (0.40 mW by sign-off's power of each cell), against 782 in release 1.4 (0.21 mW). Those paths run from the ``fill`` registers behind ``u_win``'s gate ``u_fill_cg`` to the ``stage_row`` registers behind ``u_stage_cg``, and the new tree clocks the second branch a few picoseconds later. ``u_win`` lies in the south-west, and only 40 hold buffers stand in the 20 um tile around the worst point.
+The hold buffers are not where the drop is. Of hme's 3,292, 1,685 pad the scan inputs of ``u_win`` (0.40 mW by sign-off's power of each cell), against 782 in release 1.4 (0.21 mW). Those paths run from the ``fill`` registers behind ``u_win``'s gate ``u_fill_cg`` to the ``stage_row`` registers behind ``u_stage_cg``, and in the path that we traced the new tree clocks the second branch 4.9 ps later at FF. ``u_win`` lies in the south-west, and only 40 hold buffers stand in the 20 um tile around the worst point.
 
-The worst point is the centre of ``u_colst0``. Its own current, and that of the clock and logic cells in the channels beside it, reaches the M9 straps through M6 and the M7 straps under the M9 straps, which stand 21.6 um apart, near x = 46 and 67 um on either side of the macro. In the box from x = 49 to 80 um and y = 80 to 101 um the spare base's clock cells draw 0.34 mW against hme's 0.20 mW, with the same logic and registers, and every spare layout read 0.011 to 0.017 points over hme's. All three spare layouts share one placement, since the tree comes after it, and their drops lay between 2.520% and 2.526%. A tree setting moves the drop by a few thousandths of a point either way, so no tree mends it.
+The worst point is the centre of ``u_colst0``. Its own current, and that of the clock and logic cells in the channels beside it, reaches the M9 straps through M6 and the M7 straps under the M9 straps, which stand 21.6 um apart, near x = 46 and 67 um on either side of the macro. In the box from x = 49 to 80 um and y = 80 to 101 um the spare base's clock cells draw 0.34 mW against hme's 0.20 mW, with the same logic and registers, and every spare layout read 0.011 to 0.017 points over hme's. All three spare layouts share one placement, since the tree comes after it, and their drops lay between 2.520% and 2.526%. The trees that we tried moved the drop by a few thousandths of a point either way, and none mended it.
 
 The fix
 -------
@@ -95,7 +95,7 @@ The first recording run of the new base failed sign-off's clock slew at one spar
 
     fail slew/func/TT: 60.527 ps (at most 60), spare_36_flop_0/CLK; 1 of 14921 pins over
 
-``spare_36_flop_0`` hangs 117 um from its leaf buffer, which five other spare flops share, and with the new straps its wire took a slower route (58.7 ps at the worst spare flop before). A spare flop that lies more than 60 um from its leaf buffer now gets a clock buffer of its own beside it (``flow/spare_clocks.tcl``). Five flops got one, and they are now clocked up to 57 ps after the mean arrival at SS, against 18 ps before. No port register is among them, and a patch that uses one of them times it.
+``spare_36_flop_0`` hangs 117 um from its leaf buffer, which five other spare flops share, and on the new routing its clock pin read 60.5 ps at TT, where the worst spare flop had read 58.7 ps before. A spare flop that lies more than 60 um from its leaf buffer now gets a clock buffer of its own beside it (``flow/spare_clocks.tcl``). Five flops got one, and they are now clocked up to 57 ps after the mean arrival at SS, against 18 ps before. No port register is among them, and a patch that uses one of them times it.
 
 Revision 2
 ----------
@@ -140,5 +140,5 @@ The left figures are those of the recording runs on commit 8657db7. The spare ba
 What failed or is open
 ----------------------
 
-- The power that the mended RTL added is not mended: hme draws 80.24 mW against release 1.4's 79.44 mW, and about half of the 0.8 mW is hold buffers on ``u_win``'s scan inputs between its two clock gates' branches. A scan stitch that keeps each chain within one gate's registers would take most of them out, and was not tried.
+- The power that the mended RTL added is not mended: hme draws 80.24 mW against release 1.4's 79.44 mW, and about half of the 0.8 mW is hold buffers (0.90 mW against 0.53 mW), most of the added ones on ``u_win``'s scan inputs between its two clock gates' branches. A scan stitch that keeps each chain within one gate's registers would take most of them out, and was not tried.
 - The five far spare flops are clocked up to 57 ps after the mean at SS.
