@@ -132,7 +132,7 @@ The insertion delay is the mean clock arrival at the registers after the clock p
      - 72.4 ps
      - 2.9 ps
 
-The port budgets count from this mean arrival, and so do the hand-off SDCs' port delays and the timing views' arcs. The chip's tree must therefore deliver ``clk`` to the block's pin that much earlier than to the hash-table manager's and mode decision's registers, so that both sides see the edge together: about 233 ps at SS and 141 ps at FF. The same holds for ``hclk`` against the fabric's AHB-Lite manager. Every port register lies within 8.3 ps of the mean at every corner, against a limit of 44 ps.
+The port budgets count from this mean arrival, and so do the hand-off SDCs' port delays and the timing views' arcs. The chip's tree must therefore deliver ``clk`` to the block's pin that much earlier than to the hash-table manager's and mode decision's registers, so that both sides see the edge together: about 233 ps at SS and 141 ps at FF. The same holds for ``hclk`` against the fabric's AHB-Lite manager. Every port register lies within 8.3 ps of the mean at every corner, against a limit of 44.45 ps.
 
 Resets
 ------
@@ -373,7 +373,7 @@ The low-power grade hme_lp
 
 ``hme_lp`` is hme with clock gates that synthesis inserted at the enables of its held registers. Its function, RTL, outline, pins with their places and layers, power pins, modes, resets, scan chains and port budgets are hme's, and the macro and its Liberty cell are named ``hme``, so it drops into hme's place in the chip. ``make handoff`` writes its views into ``build/handoff_hme_lp/`` (``hme_lp.gds``, ``.lef``, ``.v``, ``.def``, ``.spef`` and ``hme_lp_SS.lib`` to ``hme_lp_FF.lib``) and its SDCs into ``constraints/handoff/hme_lp_MODE_CORNER.sdc``, from its recovered database. The figures below come from the recording runs of the mended RTL (the run record of the port faults) and from the final clock report of its recovered layout.
 
-There are 323 inserted gates with 3 to 16 registers each, 4,473 registers in all. 310 of them drive their registers directly, and 13 whose registers lie far apart drive one or two tree buffers. Their test enables join the ``scan_en`` tree like those of the RTL's gates, so with ``scan_en`` high every gate is open, every register is clocked, and the nine chains shift at 200 MHz as in hme. The chains, their order and their lengths are hme's. An ATPG tool must read the gates' test enables as held high in shift. In mode ``func`` ``scan_en`` is held low by case analysis as before.
+There are 323 inserted gates with 3 to 16 registers each, 4,473 registers in all. In the netlist of the recovered layout, 318 of them drive their registers directly. Five, whose registers lie far apart, drive tree buffers: four drive one BUFx12f each, and one drives five BUFx4. Their test enables join the ``scan_en`` tree like those of the RTL's gates, so with ``scan_en`` high every gate is open, every register is clocked, and the nine chains shift at 200 MHz as in hme. The chains, their order and their lengths are hme's. An ATPG tool must read the gates' test enables as held high in shift. In mode ``func`` ``scan_en`` is held low by case analysis as before.
 
 .. list-table::
    :header-rows: 1
@@ -399,9 +399,9 @@ There are 323 inserted gates with 3 to 16 registers each, 4,473 registers in all
    * - Power at TT, workload activity
      - 80.2 mW (80.0 mW after recovery)
      - 73.3 mW (73.1 mW after recovery)
-   * - of which registers, clock tree and gates, other logic, register files
+   * - of which registers, clock tree and gates, other logic, register files, after recovery
      - 25.2, 8.5, 8.0 and 38.3 mW
-     - 20.1, 7.1, 7.7 and 38.3 mW (after recovery)
+     - 20.1, 7.1, 7.7 and 38.3 mW
    * - Block's static IR drop, worst rail, every M9 strap fed
      - 2.51%
      - 2.50%
@@ -422,6 +422,8 @@ Spare cells and metal ECOs
 ``hme_spare`` is hme at revision 1 with 492 spare cells in 41 islands, so that a later change of function can be made in metal alone. Its function, RTL, outline, pins with their places and layers, power pins, modes, resets, scan chains and port budgets are hme's, and the macro and its Liberty cell are named ``hme``, so it drops into hme's place in the chip. ``make handoff`` writes its views into ``build/handoff_hme_spare/`` from its recovered database, which is the base layers that a chip takes, with ``hme_spare_spares.csv``: every spare's island, kind, master, place, orientation, clock, tie nets and pins. Revision 2 (``hme_rev2``) is made on that base in metal, and its views go into ``build/handoff_hme_rev2/``, with the same list marking the 17 spares that it used. A chip that takes the spare base can change to revision 2 by its metal masks alone.
 
 An island holds two INVx1, two NAND2x1, a NOR2x1, a BUFx2, an AOI22x1, an OAI21x1, an XOR2x1, a TIEHIx1, a TIELOx1 and an SDFHx1, all RVT, on a grid of 20 um. Half the standard cells lie within 8.6 um of an island, 99% within 23.4 um and all within 27.3 um (``flow/spare_list.py``). NAND inputs are tied high and all others low, and outputs are open. The gates and tie cells are dont_touch, so the recovery leaves them as placed. The spare flops are on the tree, 39 on ``clk`` and 2 on ``hclk``, outside the scan chains and with D, SI and SE tied low.
+
+The hme_spare figures in this section come from the build of commit 3289349: the recording runs of hme_spare and its recovery (the run record of the spare base's drop), the final clock report of the closed layout, the recovery's log and the spare list of the recovered base. hme's come from the run record of the port faults.
 
 .. list-table::
    :header-rows: 1
