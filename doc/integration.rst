@@ -3,7 +3,7 @@ Laugharne-HME integration notes
 
 hme is one flat ASAP7 macro of 201.96 x 100.98 um that runs the hash block-matching engine of one encoder core at 1.125 GHz. Its faster grade ``hme_fast`` runs the same design at 1.2 GHz in the same outline, the compact derivative ``hme_compact`` runs it in 80% of the area, the low-power grade ``hme_lp`` gates the clocks of its held registers in hme's outline, and ``hme_spare`` carries spare cells on which revision 2 (``hme_rev2``) is made in metal. A section for each says what differs. The chip places four engines, each abutting its hash-table manager on the south edge. The function and the port behaviour are on the interface page, and the design itself in the specification.
 
-Unless another run is named, the figures come from the recording runs of every level on the mended RTL (the run record of the port faults). No release run has been made of this state.
+Unless another run is named, the figures come from the recording runs of every level on the mended RTL (the run record of the port faults). A whole sign-off of this state on a clean checkout gave the same figures and final DEFs (the run record of the whole sign-off).
 
 Views
 -----

@@ -4,7 +4,7 @@ Laugharne-HME release notes
 Since release 1.4
 -----------------
 
-The RTL was mended for three faults at the ports, which every variant and revision 2 carried, and all eleven levels were laid out again and passed their recording runs at the same limits. None of this is released yet. The interface page states the rules as the design now keeps them:
+The RTL was mended for three faults at the ports, which every variant and revision 2 carried, and all eleven levels were laid out again and passed their recording runs at the same limits. A whole ``make signoff RELEASE=--release`` on a clean checkout of commit bafbcfa then passed at every level, with every recorded figure and all 74 parts (the run record of the whole sign-off). This state has no release number yet. The interface page states the rules as the design now keeps them:
 
 - The timeout counts from the cycle in which a request becomes the oldest and restarts only when a request is retired, so beats that retire nothing can no longer hold a CTU for ever. A request whose last beat is accepted within 4,096 cycles after it is taken never times out.
 - ``win_ready`` and ``ins_valid`` are low at every ``clk`` edge from the fifth after ``rst_n`` falls to the fourth after it rises, as the other three stream handshake ports were already.
@@ -17,7 +17,6 @@ The spare base now has M7 straps every 10.8 um, between the M9 straps as well as
 Known limits
 ^^^^^^^^^^^^
 
-- No release run has been made of this state, and no whole ``make signoff`` on a clean checkout. The figures come from recording runs on a build of commit 8657db7, and those of hme_spare, its recovery and hme_rev2 on a build of commit 3289349.
 - hme draws 80.2 mW against 79.4 mW in release 1.4. About half of the difference is hold repair (0.90 mW against 0.53 mW), and most of the added buffers pad the scan inputs of ``u_win`` between the branches of its two clock gates (1,685 against 782). Bounding the tree's skew took hold buffers out but saved no power.
 - Five spare flops are clocked up to 57 ps after the mean arrival at SS, behind their own clock buffers.
 - Revision 2's patch takes 17 spares, most of islands 05 and 15, and ties one input of id_miss's OR3 high, so stuck-at faults there can no longer be tested.

@@ -120,6 +120,6 @@ What failed or is open
 ----------------------
 
 - The grade's own IR bar of hme's 2.51% fails on VSS at ``u_colst0`` on hme_spare (2.522%), its recovery (2.519%) and hme_rev2 (2.519%), as it did in release 1.4 by less. Sign-off's 3% passes. It stood in ``signoff/pending``, and no fix was tried here. The spare base's denser M7 grid later mended it (the run record of the spare base's drop).
-- No release run and no whole ``make signoff`` on a clean checkout were made of this state. The levels were built from the committed scripts in ``build/`` and signed off there, two at a time.
+- No release run and no whole ``make signoff`` on a clean checkout were made of this state. The levels were built from the committed scripts in ``build/`` and signed off there, two at a time. A whole ``make signoff`` on a clean checkout was made later (the run record of the whole sign-off).
 - Revision 2's patch now uses 17 spares of islands 05, 14, 15 and 25, nearly all of 05 and 15, and makes id_miss's OR3 input constant, so stuck-at faults on it can no longer be tested. ``make rev2-patch-paths`` times only the spares, not the rewired base gates.
 - The timeout's exact cycle is held by the boundary pair of ``timeout`` alone, and the long fabric reset offers no beat 0 near the sixth edge after its start (the verification page).

@@ -98,3 +98,14 @@ signoff_hme_spare_967b2dc,sign-off (hme_spare and its recovery; M7 straps every 
 signoff_hme_spare_3289349,sign-off (hme_spare; M7 straps every 10.8 um; far spare flops buffered; recorded),97.9,0.0,6.5,0,0,11443,58873,3289349,spare_drop.rst,81.33
 recovery_signoff_hme_spare_3289349,recovery ECO sign-off (hme_spare; M7 straps every 10.8 um; recorded),25.1,0.0,7.6,0,0,11443,58873,3289349,spare_drop.rst,80.90
 signoff_hme_rev2_3289349,"sign-off (hme_rev2; frozen: 0 cells changed, 39 nets rerouted; recorded)",25.1,0.0,7.6,0,0,11443,58873,3289349,spare_drop.rst,80.90
+whole_signoff_bafbcfa,sign-off (whole make signoff on a clean checkout; --release),33.4,0.0,6.0,0,0,11254,57445,bafbcfa,whole_signoff.rst,80.24
+recovery_whole_signoff_bafbcfa,recovery ECO sign-off (whole make signoff on a clean checkout; --release),27.4,0.0,5.9,0,0,11254,57445,bafbcfa,whole_signoff.rst,79.96
+whole_signoff_hme_fast_bafbcfa,sign-off (hme_fast; whole make signoff on a clean checkout; --release),40.5,0.0,7.2,0,0,11297,58233,bafbcfa,whole_signoff.rst,83.54
+recovery_whole_signoff_hme_fast_bafbcfa,recovery ECO sign-off (hme_fast; whole make signoff on a clean checkout; --release),24.8,0.0,7.2,0,0,11297,58233,bafbcfa,whole_signoff.rst,83.36
+whole_signoff_hme_compact_bafbcfa,sign-off (hme_compact; whole make signoff on a clean checkout; --release),33.4,0.0,3.9,0,0,11171,55979,bafbcfa,whole_signoff.rst,79.13
+recovery_whole_signoff_hme_compact_bafbcfa,recovery ECO sign-off (hme_compact; whole make signoff on a clean checkout; --release),24.9,0.0,5.0,0,0,11171,55979,bafbcfa,whole_signoff.rst,78.99
+whole_signoff_hme_lp_bafbcfa,sign-off (hme_lp; whole make signoff on a clean checkout; --release),42.0,0.0,4.8,0,0,10743,51257,bafbcfa,whole_signoff.rst,73.26
+recovery_whole_signoff_hme_lp_bafbcfa,recovery ECO sign-off (hme_lp; whole make signoff on a clean checkout; --release),23.5,0.0,5.8,0,0,10743,51257,bafbcfa,whole_signoff.rst,73.11
+whole_signoff_hme_spare_bafbcfa,sign-off (hme_spare; whole make signoff on a clean checkout; --release),97.9,0.0,6.5,0,0,11443,58873,bafbcfa,whole_signoff.rst,81.33
+recovery_whole_signoff_hme_spare_bafbcfa,recovery ECO sign-off (hme_spare; whole make signoff on a clean checkout; --release),25.1,0.0,7.6,0,0,11443,58873,bafbcfa,whole_signoff.rst,80.90
+whole_signoff_hme_rev2_bafbcfa,"sign-off (hme_rev2; frozen: 0 cells changed, 39 nets rerouted; whole make signoff on a clean checkout; --release)",25.1,0.0,7.6,0,0,11443,58873,bafbcfa,whole_signoff.rst,80.90
